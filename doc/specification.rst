@@ -1,0 +1,422 @@
+euphorbia-hiz specification
+===========================
+
+euphorbia-hiz is the hierarchical-Z occlusion pre-pass of the GPU. The binner sends it the primitives of one bin at a
+time, in draw order. Every primitive is tested against a coarse depth store in eight test tiles, and the primitives that
+may be visible are sent, in draw order, to the shading cores, each with a visibility mask of the screen regions in which
+it may be visible. A primitive that is culled is never sent. The block runs at 1.40 GHz on ASAP7 and is built as two
+levels: the test tile ``hiz_tile``, hardened once and placed eight times, and the top ``euphorbia_hiz``.
+
+Ports, registers and what can be observed at them are specified in the interface guide (doc/interface.rst). This guide
+gives the function, the formats and the structure.
+
+Bins, tiles and cells
+---------------------
+
+A bin is 128 x 64 pixels at 4x MSAA and holds up to 256 primitives. It is divided into eight tile regions of 32 x 32
+pixels, numbered 0 to 3 from west to east in the top row and 4 to 7 in the bottom row. Tile ``t`` owns the region whose
+top-left pixel is (32 * (t mod 4), 32 * (t div 4)).
+
+A region is 8 x 8 cells of 4 x 4 pixels. A cell holds 64 samples, which is one stamp. Cells are addressed in the bin by
+(cx, cy), with cx from 0 to 31 and cy from 0 to 15, and in a region by the local cell number ``8 * ly + lx``. A region
+is split into four quadrants of 4 x 4 cells (16 x 16 pixels), numbered ``2 * (ly >= 4) + (lx >= 4)``.
+
+Sample positions
+~~~~~~~~~~~~~~~~
+
+Positions are in units of 1/16 pixel from the top-left corner of the bin, so x runs from 0 to 2047 and y from 0 to 1023.
+Sample ``s`` of a cell (0 to 63) is sample ``j = s mod 4`` of pixel ``p = s div 4``, and pixel ``p`` lies at
+``px = p mod 4``, ``py = p div 4`` in the cell. Its position is::
+
+    x = 64 * cx + 16 * px + sx[j]
+    y = 64 * cy + 16 * py + sy[j]
+
+with the standard 4x pattern moved to the pixel corner:
+
+=====  =====  =====
+j      sx     sy
+=====  =====  =====
+0      6      2
+1      14     6
+2      2      10
+3      10     14
+=====  =====  =====
+
+The primitive record
+--------------------
+
+A record is 304 bits. Signed fields are two's complement. Reserved bits are ignored by the block and are not stored
+beyond the primitive buffer.
+
+=========  =============  ======  ============================================================
+bits       field          type    meaning
+=========  =============  ======  ============================================================
+15:0       ``e0_a``       s16     edge 0 x coefficient
+31:16      ``e0_b``       s16     edge 0 y coefficient
+59:32      ``e0_c``       s28     edge 0 constant
+75:60      ``e1_a``       s16     edge 1 x coefficient
+91:76      ``e1_b``       s16     edge 1 y coefficient
+119:92     ``e1_c``       s28     edge 1 constant
+135:120    ``e2_a``       s16     edge 2 x coefficient
+151:136    ``e2_b``       s16     edge 2 y coefficient
+179:152    ``e2_c``       s28     edge 2 constant
+197:180    ``z_a``        s18     depth x coefficient
+215:198    ``z_b``        s18     depth y coefficient
+245:216    ``z_c``        s30     depth constant
+250:246    ``x_min``      u5      first cell column of the bounding box
+255:251    ``x_max``      u5      last cell column
+259:256    ``y_min``      u4      first cell row
+263:260    ``y_max``      u4      last cell row
+266:264    ``depth_func`` u3      compare function (table below)
+267        ``depth_test`` u1      depth test enabled
+268        ``depth_write`` u1     depth write enabled
+269        ``may_discard`` u1     the pixel shader may discard samples
+303:270    reserved
+=========  =============  ======  ============================================================
+
+Coverage
+~~~~~~~~
+
+Edge ``i`` at a sample is ``E_i = e_i_a * x + e_i_b * y + e_i_c``, computed exactly (it needs at most 30 bits with
+sign). A sample is covered when ``E_0 >= 0``, ``E_1 >= 0`` and ``E_2 >= 0``. The binner applies the top-left fill rule
+by lowering the constant of every edge that is not a top or left edge by one (with y pointing down, an edge is a top
+or left edge when ``a > 0``, or ``a = 0`` and ``b > 0``), so the block needs no tie rule of its own.
+
+A sample is tested only in the cells of the bounding box, ``x_min <= cx <= x_max`` and ``y_min <= cy <= y_max``. A
+bounding box with ``x_min > x_max`` or ``y_min > y_max`` is empty.
+
+Depth
+~~~~~
+
+The depth of a sample is ``z = clamp(z_a * x + z_b * y + z_c)``, where the sum is exact (at most 31 bits with sign) and
+``clamp`` limits it to the 24-bit unorm range 0 to 0xFFFFFF. 0 is the near plane and 0xFFFFFF the far plane, which is
+also the clear value.
+
+Depth state
+~~~~~~~~~~~
+
+``depth_func`` follows the usual numbering:
+
+=====  ===========
+code   function
+=====  ===========
+0      NEVER
+1      LESS
+2      EQUAL
+3      LEQUAL
+4      GREATER
+5      NOTEQUAL
+6      GEQUAL
+7      ALWAYS
+=====  ===========
+
+The link words
+--------------
+
+The binner link carries 320 bits in ``bin_data``: the record in bits 303:0 and bin control in bits 319:304.
+
+=========  ===============  ===================================================================
+bits       field            meaning
+=========  ===============  ===================================================================
+303:0      record           the primitive record, ignored when ``bin_empty`` is set
+304        ``bin_last``     this transfer ends its bin
+305        ``bin_empty``    this transfer carries no primitive and ends an empty bin
+319:306    ``bin_tag``      tag of the bin, returned in every dispatch word of the bin
+=========  ===============  ===================================================================
+
+A bin is a run of transfers that ends with ``bin_last``. Primitive indices count from 0 in each bin in the order of
+arrival. An empty bin is one transfer with ``bin_empty`` and ``bin_last`` set. ``bin_empty`` without ``bin_last`` is
+taken as both. A transfer with ``bin_empty`` that arrives after primitives of the same bin ends that bin and adds no
+primitive. The tag of a bin is the tag of its last transfer. A bin that reaches 256 primitives without ``bin_last`` is
+closed after its 256th primitive as if the flag had been set, its tag is that of the 256th transfer, and the
+``STATUS.overflow`` bit is set. The next primitive is index 0 of a new bin.
+
+The dispatch link carries one 64-bit word in ``disp_data`` for each surviving primitive, and one word for a bin that
+has no survivor:
+
+=========  ===============  ===================================================================
+bits       field            meaning
+=========  ===============  ===================================================================
+7:0        ``index``        primitive index in the bin (0 in an empty-bin word)
+39:8       ``mask``         visibility mask, bit ``4 * t + q`` for quadrant ``q`` of tile ``t``
+53:40      ``bin_tag``      the bin's tag
+54         ``last``         last word of the bin
+55         ``no_survivor``  the bin has no surviving primitive, and ``index`` and ``mask`` are zero
+63:56      reserved         zero
+=========  ===============  ===================================================================
+
+Words leave in bin order, and within a bin in primitive order. Every bin gives at least one word, and exactly one of
+its words has ``last`` set.
+
+Culling
+-------
+
+Each tile tests a primitive in every cell of its region that lies in the bounding box, and builds one survivor bit for
+each of its four quadrants. A quadrant bit is set when some cell of the quadrant survives. The mask in the dispatch word
+is the eight tiles' quadrant bits. A primitive whose 32 bits are all zero is culled. When ``CTRL.cull_bypass`` is set,
+every primitive of a bin whose dispatch starts after the write is sent with a mask of 0xFFFFFFFF.
+
+The coarse depth store holds ``zmax`` for each cell of the region: an upper bound of every depth written in the cell
+during the bin. At the start of every bin all 64 cells read as 0xFFFFFF.
+
+For a cell, let ``covered`` be the number of covered samples, ``zmin`` and ``zsmax`` the least and greatest depth of the
+covered samples, and ``full`` whether all 64 samples are covered. A cell with no covered sample never survives and never
+changes ``zmax``. Otherwise the cell survives as follows:
+
+==========================================  =========================
+depth state                                 survives when
+==========================================  =========================
+``depth_test`` = 0                           always
+LESS                                         ``zmin < zmax``
+LEQUAL, EQUAL                                ``zmin <= zmax``
+NEVER, GREATER, NOTEQUAL, GEQUAL, ALWAYS     always
+==========================================  =========================
+
+A single compare of the covered minimum is exactly equivalent to comparing every covered sample against the one
+``zmax`` of the cell. NEVER passes no sample in the shading cores, but it is treated as culling nothing here, which is
+conservative.
+
+After the test, ``zmax`` of the cell is updated. Writes happen only with ``depth_test`` = 1 and ``depth_write`` = 1:
+
+==================================================  ===================================================
+depth state (test and write enabled)                new ``zmax``
+==================================================  ===================================================
+LESS or LEQUAL, ``full``, ``may_discard`` = 0        ``min(zmax, zsmax)``
+LESS or LEQUAL, not ``full`` or ``may_discard``      unchanged
+EQUAL                                                unchanged
+GREATER, GEQUAL, ALWAYS, NOTEQUAL                    0xFFFFFF
+NEVER                                                unchanged
+==================================================  ===================================================
+
+The rules keep ``zmax`` at or above every depth that the shading cores can write into the cell. A LESS or LEQUAL write
+can only lower samples, so a partial or discarding one leaves the bound as it is. EQUAL writes no new value. GREATER,
+GEQUAL, ALWAYS and NOTEQUAL can raise a sample above the bound, so the cell is raised to the clear value. NOTEQUAL is on
+that list because a NOTEQUAL write passes every sample of a different depth, including those behind the old bound.
+Whether a primitive survives is decided against ``zmax`` as it stands before its own update, and the update of one
+primitive is seen by the next primitive in the same cell.
+
+The reference model in model/ computes all of this bit-exactly and is the reference for every test.
+
+Data flow
+---------
+
+1. Ingress. ``bin_ingress`` registers the binner link at the west edge and holds two words in a skid buffer, so that
+   ``bin_ready`` is a register output.
+2. Primitive buffer. Six ``fakeram_256x128`` SRAMs, behind ``sram_256x128`` wrappers, form two record banks of three.
+   SRAM ``k`` of a bank holds bits ``128k+127`` to ``128k`` of the record, zero-extended to 384 bits, at the primitive's
+   index. One bank is loaded while the other is read.
+3. Bin control. ``bin_ctrl`` keeps the state of each record bank (free, loading, loaded, testing), its primitive count,
+   its tag and the bin parity. A bank is read only after its bin has been loaded completely, so a single-port SRAM
+   never sees a read and a write in one cycle.
+4. Broadcast. ``broadcast`` reads one record a cycle from the bank under test, in index order, and sends it to every
+   tile through three registers: the slice register beside the SRAMs, the column register in the spine under each
+   tile column, and the tile's own input register. The SRAM read adds one cycle, so a record reaches a tile four
+   cycles after issue, within the six allowed.
+5. Test. Every tile tests the record in its region and returns a 4-bit quadrant mask with the primitive's index and bin
+   parity.
+6. Collection. ``result_collect`` gathers the eight tiles' results of a primitive into a 32-bit mask and writes it to
+   the mask bank of its bin, one ``fakeram7_256x32`` per bin behind ``sram_256x32`` wrappers.
+7. Dispatch. ``dispatcher`` reads the mask bank of the oldest tested bin in index order and sends every primitive whose
+   mask is not zero, one a cycle, through a two-word skid buffer on the ``disp_`` link.
+
+Flow control
+~~~~~~~~~~~~
+
+The top keeps one credit counter for each tile, which starts at eight, the depth of the tile's record queue. A record is
+issued only when every tile holds a credit and the collector has a free slot. A tile returns a credit (``rec_credit``,
+one cycle) when it starts a record. The loop from issue to credit return is six cycles, so eight entries sustain one
+record a cycle.
+
+The collector has 32 slots in a ring in issue order. A slot is taken at issue and freed when its mask has been written.
+Each tile's results arrive in issue order and fill the ring through a pointer of the tile's own. The slot stores the
+primitive's index and parity, which every arriving result must match. A completed slot is written to the mask bank
+only when that bank belongs to the slot's bin, so a bin's records can be issued while the previous user of its mask
+bank is still being dispatched. The results then wait in the collector, and issue stops only when the ring is full.
+
+Bin sequencing
+~~~~~~~~~~~~~~
+
+Bins are numbered in arrival order. Bin ``n`` uses record bank ``n mod 2`` and mask bank ``n mod 2``, and carries the
+parity ``n mod 2`` with every record, cell and result. A record bank is loaded, tested and then freed when its last
+record has been issued. A mask bank is given to a bin when the dispatcher has finished the bank's previous bin, and the
+dispatcher takes a bin when all its masks have been written. An empty bin loads no record and issues nothing, but it
+takes its turn in both rotations and gives one dispatch word.
+
+The first record of every bin carries ``rec_first``, which clears the tile's depth store for the new bin.
+
+Test tile
+---------
+
+Pipeline
+~~~~~~~~
+
+=========  ==================  ==================================================================================
+stage      unit                work
+=========  ==================  ==================================================================================
+Q          ``record_queue``    eight-entry record queue, credit return when a record starts
+W          ``cell_walker``     walks bounding box and region in raster order, one cell a cycle; one empty slot for
+                               a primitive that misses the region; per-primitive setup at the first cell
+E1 to E3   ``edge_eval``       three edge functions at 64 samples, from the cell origin value plus per-primitive
+                               sample offsets; coverage mask
+E1 to E3   ``depth_interp``    24-bit plane depth at 64 samples, clamped
+E3 to M6   ``depth_reduce``    minimum over covered samples, 64-sample maximum and the full-coverage flag, about one
+                               tree level a stage
+R          ``zmax_update``     64:1 read of the cell's ``zmax`` and valid bit, with the bypass of this cycle's update
+U          ``zmax_update``     survive and update by the depth state; write to ``zmax_store``
+S          ``survivor_mask``   ORs cell results into the four quadrant bits; result out with index and parity
+=========  ==================  ==================================================================================
+
+The exact stage split of the reduction is set by timing, so the tile latency is not part of the interface. Results
+leave every tile in the order in which records arrived.
+
+The zmax loop
+~~~~~~~~~~~~~
+
+The loop from the R register through the 24-bit compare, the select and the bypass mux back into the R register is
+one cycle, so that back-to-back primitives in one cell see each other's update. R reads the store and takes U's new
+value instead when U writes the same cell of the same bin in that cycle.
+
+``zmax_store`` is 64 x 24 bits of flip-flops with a 64-bit valid vector. Each cell's word is written through a clock
+gate of its own. A cell whose valid bit is clear reads as 0xFFFFFF. The clear of a new bin acts when the first cell
+slot of its first record reaches R. It clears the valid vector, and U's write and bypass of the old bin in that cycle
+are dropped, so nothing of the old bin reaches the new one.
+
+Stamp size
+~~~~~~~~~~
+
+``SAMPLES_PER_STAMP`` (64, range 32 to 64) is the sizing parameter of the tile. At 32 a cell takes two passes of 32
+samples (pixel rows 0 and 1, then 2 and 3), which halves throughput. 64 is built, because the throughput target of 512
+sample tests a cycle needs it and the first synthesis came out near the planned size (runs/ has the count).
+
+Top
+---
+
+==================  ===================================================================================
+unit                function
+==================  ===================================================================================
+``bin_ingress``     west-edge registers and skid buffer for the binner link
+``bin_ctrl``        record and mask bank state, write and read pointers, bin tags and parity
+``prim_buffer``     six ``sram_256x128`` wrappers in three facing pairs, bank read mux
+``broadcast``       issue rule, credit counters, slice and column registers
+``result_collect``  32 result slots, mask writes
+``mask_buffer``     two ``sram_256x32`` wrappers
+``dispatcher``      in-order mask scan, skips empty masks, skid buffer on ``disp_``
+``axi_regs``        AXI4-Lite registers in the ``axi_clk`` domain
+``clock_ctrl``      capture clock controller and root mux, one for each functional clock
+``reset_sync``      reset synchronizer, one for each domain
+``clock_gate``      integrated clock gate wrapper
+==================  ===================================================================================
+
+The SRAM wrappers instantiate the kit's macros. The kit's simulation model ORs a write into the old word, so the bench
+and sign-off use the overwriting model in rtl/models/ instead.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+==============  ============  =====================================================================
+clock           period        use
+==============  ============  =====================================================================
+``clk``         714 ps        core, both levels (1.4006 GHz)
+``axi_clk``     1428 ps       AXI4-Lite registers; ``clk`` divided by 2 outside the block, with its
+                              rising edges on every other rising edge of ``clk``
+``scan_clk``    10 ns         shift only, asynchronous to both
+==============  ============  =====================================================================
+
+``clk`` and ``axi_clk`` are synchronous, so the paths between them are ordinary timed paths and their trees are
+balanced at the top. The AXI4-Lite ports are timed against ``axi_clk`` at the boundary. A tile has one clock port,
+``clk``, driven from the top's tree.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite registers. Both are asynchronous active-low inputs. Each enters
+a two-flop ``reset_sync`` in its own domain, and both assertion and release pass through the synchronizer, so the reset
+acts two clock edges after the input falls and ends two edges after it rises. The synchronizer's output resets the
+domain's logic synchronously and forces the domain's ready and valid outputs low through registers, so a port output
+changes only after a clock edge and no port accepts or offers a transfer while the logic behind it is in reset. An
+asynchronous assertion was rejected because it would change ``bin_ready`` and ``disp_valid`` at any time in the
+neighbours' sampling window. The tiles take a registered synchronous reset (``rst``) from the core domain, and
+``bin_ready`` rises only after that registered reset has ended.
+
+A reset of one domain alone leaves the other running. What each reset does at the ports is given in the interface
+guide.
+
+In test mode both synchronizers are bypassed, so the tester controls reset directly.
+
+Test modes
+~~~~~~~~~~
+
+=============  ==============  ===========  ====================================================
+mode           ``test_mode``   ``scan_en``  clocks timed
+=============  ==============  ===========  ====================================================
+``func``       0               0            ``clk`` 714 ps, ``axi_clk`` 1428 ps
+``shift``      1               1            ``scan_clk`` 10 ns (tile: ``clk`` at 10 ns)
+``capture``    1               0            ``clk`` 714 ps, ``axi_clk`` 1428 ps
+=============  ==============  ===========  ====================================================
+
+Each functional root has a capture clock controller, ``clock_ctrl``. Its root mux passes ``scan_clk`` while
+``test_mode`` and ``scan_en`` are high, and otherwise the functional clock through an integrated clock gate, which is
+always open in functional mode. The controller's own flops run on the raw functional clock and are not on the chains.
+
+A capture proceeds as follows:
+
+1. The tester stops ``scan_clk`` low and lowers ``scan_en``. The root mux switches while both of its inputs are quiet,
+   since the clock gate is closed.
+2. The controller synchronizes the fall of ``scan_en`` into its clock's domain and then counts 16 cycles of that clock.
+   The count covers the 10 ns within which ``scan_en`` may reach the last scan-enable pin (16 x 714 ps = 11.4 ns, and
+   8 x 1428 ps for ``axi_clk``, which counts 8), so no flop still shifts on a capture pulse.
+3. The controller selected by ``capture_sel`` opens its gate for exactly two pulses, launch and capture. ``capture_sel``
+   = 0 gives the pair to ``clk`` and 1 to ``axi_clk``. The other clock gives no pulse, so the outcome never depends on
+   the phase between the two clocks. Paths between ``clk`` and ``axi_clk`` are therefore not tested at speed.
+4. The tester raises ``scan_en`` and restarts ``scan_clk``.
+
+Every flop is scanned except the reset synchronizers' and the capture clock controllers'. The kit's ``SDFHx1`` has only
+QN, so the chains invert. A chain that crosses tree branches gets a ``DLLx1`` lockup latch. Clock gates are ``ICGx1``
+with SE on ``scan_en``. A tile has eight chains. The top has sixteen: chain ``2k`` threads a share of the top's own
+flops and then chain ``k`` of tiles 0 to 3, and chain ``2k + 1`` a share of the top's flops and chain ``k`` of tiles 4
+to 7.
+
+Floorplan
+---------
+
+The tile is near square, with an aspect ratio of at most 1.2, and sized for 68% utilization of the routed design.
+Signals route on M1 to M6, and every pin is on M3 or M5 along the south edge, with ``clk`` in the middle. The tile grid
+has M1 and M2 rails, M5 and M6 straps as sparse as the drop allows, and M7 straps that carry its supply pins, so that
+power takes as few M5 and M6 tracks as possible.
+
+The top places the tiles in two rows of four around a central spine: tiles 0 to 3 north of it at R0 and tiles 4 to 7
+south of it at MX, so that every tile faces the spine. The channels between tiles are 12 um at most. The spine is set by
+the 84 um height of the record SRAMs. It holds the three record SRAM pairs at its centre, each pair mirrored so that
+the M4 pins of both face a shared channel with the pair's slice logic, the mask SRAM pair with the collector and
+dispatcher towards the east, and ingress and the AXI4-Lite registers at the west end. The binner and AXI4-Lite pins are
+on the west edge and dispatch on the east. Signals route to M7, and M8 and M9 carry only power, with dense straps under
+the VDD and VSS bumps at a 50 um pitch. The top's GDS instantiates each tile's own stream-out as a cell, unchanged.
+
+Budgets
+-------
+
+==================  ==========================================  =================================================
+item                budget                                      derivation
+==================  ==========================================  =================================================
+cycle               714 ps                                      less 21 ps setup uncertainty and 5% late derate
+record latency      4 cycles of 6                               SRAM read, slice, column and tile input registers
+credit loop         6 cycles, 8 queue entries                   issue to credit return, plus margin of two
+collector           32 slots                                    issue-to-result latency, tile drift, bank wait
+insertion delay     380 ps in a tile, 646 ps from the top root  the top's share is 646 ps less the tile's
+skew                60 ps in a tile, 120 ps across both levels  top registers balanced to tile registers
+SLVT share          at most 25% of cells at each level
+IR drop at virus    tile 0.6%, top 1.8% per rail                3% at 1.25 times virus power is 2.4% at virus
+power                                                           power, split because the drops add
+SRAM power          3 mW each
+cells               tile about 38,000, top about 30,000 own
+==================  ==========================================  =================================================
+
+Throughput
+~~~~~~~~~~
+
+A 3840 x 2160 frame at 4x MSAA and depth complexity 9 needs 298.6 M sample tests. At 240 Hz they must finish in a
+tenth of the frame, which is 716.6 G tests/s, or 511.86 a cycle at 1.4006 GHz. Eight tiles of 64 samples give 512 a
+cycle when every tile tests a cell every cycle. The dispatcher sends one primitive a cycle.
