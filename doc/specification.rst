@@ -253,18 +253,27 @@ Pipeline
 =========  ==================  ==================================================================================
 stage      unit                work
 =========  ==================  ==================================================================================
-Q          ``record_queue``    eight-entry record queue, credit return when a record starts
-W          ``cell_walker``     walks bounding box and region in raster order, one cell a cycle; one empty slot for
-                               a primitive that misses the region; per-primitive setup at the first cell
-E1 to E3   ``edge_eval``       three edge functions at 64 samples, from the cell origin value plus per-primitive
-                               sample offsets; coverage mask
-E1 to E3   ``depth_interp``    24-bit plane depth at 64 samples, clamped
-E3 to M6   ``depth_reduce``    minimum over covered samples, 64-sample maximum and the full-coverage flag, about one
-                               tree level a stage
-R          ``zmax_update``     64:1 read of the cell's ``zmax`` and valid bit, with the bypass of this cycle's update
-U          ``zmax_update``     survive and update by the depth state; write to ``zmax_store``
+Q          ``record_queue``    eight-entry record queue, whose head is the tile's input register; credit return
+                               when a record starts
+W          ``cell_walker``     walks bounding box and region in raster order, one cell a cycle, and gives one empty
+                               slot to a primitive that misses the region; per-primitive setup at the first cell
+E1, E2     ``edge_eval``       three edge functions at 64 samples, from the cell origin value plus per-primitive
+                               pixel and sample offsets; coverage mask
+E1, E2     ``depth_interp``    24-bit plane depth at 64 samples, clamped; the farthest sample of the cell
+M1 to M3   ``depth_reduce``    nearest covered sample of each pixel, then a minimum tree over the 16 pixels at one
+                               level a stage; full-coverage and any-coverage flags
+R          ``zmax_update``     last tree level, and the 64:1 read of the cell's ``zmax`` and valid bit with the
+                               bypass of the updates in flight
+U          ``zmax_update``     survive and update by the depth state
 S          ``survivor_mask``   ORs cell results into the four quadrant bits; result out with index and parity
 =========  ==================  ==================================================================================
+
+Three exact shortcuts keep the reduction short. The plane is linear and the clamp is monotonic, so the farthest
+sample of a cell is the same sample for the whole primitive. It is found at setup, from the signs of ``z_a`` and
+``z_b`` for the pixel and a compare of the four sample offsets, and only its depth is clamped in each cell, so no
+64-sample maximum tree is needed. The order of the four sample depths of a pixel is the same in every pixel, so the
+nearest covered sample of each pixel is selected without a compare. The minimum tree then runs over 16 pixel minima.
+A tile takes 10 cycles from ``rec_valid`` to ``res_valid`` for a one-cell primitive.
 
 The exact stage split of the reduction is set by timing, so the tile latency is not part of the interface. Results
 leave every tile in the order in which records arrived.
@@ -277,7 +286,9 @@ one cycle, so that back-to-back primitives in one cell see each other's update. 
 value instead when U writes the same cell of the same bin in that cycle.
 
 ``zmax_store`` is 64 x 24 bits of flip-flops with a 64-bit valid vector. Each cell's word is written through a clock
-gate of its own. A cell whose valid bit is clear reads as 0xFFFFFF. The clear of a new bin acts when the first cell
+gate of its own. The write is posted: U registers the cell and its new value, and the store is written one cycle later
+from that register, so the 64-way fan-out of the write data stays out of the loop. R then bypasses both U's value and
+the posted write. A cell whose valid bit is clear reads as 0xFFFFFF. The clear of a new bin acts when the first cell
 slot of its first record reaches R. It clears the valid vector, and U's write and bypass of the old bin in that cycle
 are dropped, so nothing of the old bin reaches the new one.
 
