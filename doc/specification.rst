@@ -217,7 +217,9 @@ Data flow
 6. Collection. ``result_collect`` gathers the eight tiles' results of a primitive into a 32-bit mask and writes it to
    the mask bank of its bin, one ``fakeram7_256x32`` per bin behind ``sram_256x32`` wrappers.
 7. Dispatch. ``dispatcher`` reads the mask bank of the oldest tested bin in index order and sends every primitive whose
-   mask is not zero, one a cycle, through a two-word skid buffer on the ``disp_`` link.
+   mask is not zero, one a cycle, through an output register and a three-word queue on the ``disp_`` link. A mask is
+   read only when the queue has room for it, so no read is repeated, and a mask bank goes back to the collector in
+   the cycle of its last read.
 
 Flow control
 ~~~~~~~~~~~~
@@ -311,7 +313,7 @@ unit                function
 ``broadcast``       issue rule, credit counters, slice and column registers
 ``result_collect``  32 result slots, mask writes
 ``mask_buffer``     two ``sram_256x32`` wrappers
-``dispatcher``      in-order mask scan, skips empty masks, skid buffer on ``disp_``
+``dispatcher``      in-order mask scan, skips empty masks, four-word output buffer on ``disp_``
 ``axi_regs``        AXI4-Lite registers in the ``axi_clk`` domain
 ``clock_ctrl``      capture clock controller and root mux, one for each functional clock
 ``reset_sync``      reset synchronizer, one for each domain
