@@ -1,0 +1,2 @@
+tb/hiz_ref_pkg.sv
+tb/euphorbia_hiz_tb.sv
