@@ -1,0 +1,162 @@
+# euphorbia-hiz implementation
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.NOTINTERMEDIATE:
+
+LEVEL ?= hiz_tile
+LEVELS := hiz_tile euphorbia_hiz
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# Levels
+hiz_tile_TOP := hiz_tile
+hiz_tile_FILE_LIST := rtl/hiz_tile.f
+hiz_tile_MACRO_LIBS :=
+hiz_tile_BLACKBOXES :=
+hiz_tile_NEEDS :=
+
+euphorbia_hiz_TOP := euphorbia_hiz
+euphorbia_hiz_FILE_LIST := rtl/euphorbia_hiz.f
+euphorbia_hiz_MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib \
+	build/hiz_tile/views/hiz_tile_slow.lib
+euphorbia_hiz_BLACKBOXES := fakeram_256x128 fakeram7_256x32 hiz_tile
+euphorbia_hiz_NEEDS := build/hiz_tile/views.done
+
+# Slow corner cells, for the equivalence check
+LIBERTY_SLOW := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,\
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+hiz_tile_CLOCKS := clk
+hiz_tile_RESET := rst: 1
+euphorbia_hiz_CLOCKS := clk axi_clk scan_clk
+euphorbia_hiz_RESET := rst_n: 0, axi_rst_n: 0
+
+# Stage where the tile's views are written
+VIEW_STAGE ?= place
+
+rtl_files = $(wildcard $(shell sed -e 's/\/\/.*//' -e 's/#.*//' $($(1)_FILE_LIST) 2>/dev/null))
+
+# Rewrite a sum only when the content of its inputs changed, so that stages redo by content, not by date
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+build/%/synth.sum: $$($$*_NEEDS) FORCE
+	$(call content_sum,$($*_FILE_LIST) $(call rtl_files,$*) constraints/$*/flow.sdc $(SYNTH_SCRIPT) tools/tools.mk $($*_MACRO_LIBS),$($*_TOP) $($*_BLACKBOXES))
+
+build/%/synth/synth.v: build/%/synth.sum
+	@echo "== Synthesis of $*"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synthesis,$*,$(@D))
+
+# Floorplan with macro and pin placement
+LAYOUT_COMMON = flow/setup.tcl flow/$*/settings.tcl constraints/$*/flow.sdc $(wildcard $(PNR_HOOKS)/*.tcl)
+
+build/%/floorplan.sum: build/%/synth/synth.v $$($$*_NEEDS) FORCE
+	$(call content_sum,$< build/$*/synth/nonscan.txt $(LAYOUT_COMMON) flow/floorplan.tcl flow/$*/floorplan.tcl)
+
+build/%/floorplan.odb: build/%/floorplan.sum
+	@echo "== Floorplan of $*"
+	$(call run_layout,$*,flow/floorplan.tcl,build/$*/logs/floorplan.log)
+
+# Power grid
+build/%/grid.sum: build/%/floorplan.odb FORCE
+	$(call content_sum,$< $(LAYOUT_COMMON) flow/grid.tcl flow/$*/grid.tcl)
+
+build/%/grid.odb: build/%/grid.sum
+	@echo "== Power grid of $*"
+	$(call run_layout,$*,flow/grid.tcl,build/$*/logs/grid.log)
+
+# Scan flop swap
+build/%/scan.sum: build/%/grid.odb FORCE
+	$(call content_sum,$< build/$*/synth/nonscan.txt $(LAYOUT_COMMON) flow/scan.tcl)
+
+build/%/scan.odb: build/%/scan.sum
+	@echo "== Scan flop swap of $*"
+	$(call run_layout,$*,flow/scan.tcl,build/$*/logs/scan.log)
+
+# Placement with timing repair
+build/%/place.sum: build/%/scan.odb FORCE
+	$(call content_sum,$< $(LAYOUT_COMMON) flow/place.tcl)
+
+build/%/place.odb: build/%/place.sum
+	@echo "== Placement of $*"
+	$(call run_layout,$*,flow/place.tcl,build/$*/logs/place.log)
+
+build/%/place.def build/%/place.v: build/%/place.odb ;
+
+# Timing of a placed level by mode at the slow corner
+build/%/place_timing.txt: build/%/place.odb constraints/$$*/func.sdc constraints/$$*/capture.sdc flow/report.tcl
+	@echo "== Placed timing of $*"
+	@rm -f $@
+	for mode in func capture; do \
+	  $(call run_layout,$*,flow/report.tcl,build/$*/logs/place_$$mode.log,STAGE=place MODE=$$mode REPORT=$@); \
+	done
+
+# Tile views for the top, one corner a session
+build/hiz_tile/views.sum: build/hiz_tile/$(VIEW_STAGE).odb FORCE
+	$(call content_sum,$< flow/views.tcl flow/setup.tcl constraints/hiz_tile/flow.sdc)
+
+build/hiz_tile/views.done: build/hiz_tile/views.sum
+	@echo "== Views of hiz_tile from $(VIEW_STAGE)"
+	@mkdir -p build/hiz_tile/views
+	for corner in slow fast typical; do \
+	  $(call run_layout,hiz_tile,flow/views.tcl,build/hiz_tile/logs/views_$$corner.log,STAGE=$(VIEW_STAGE) CORNER=$$corner); \
+	done
+	touch $@
+
+# Stage targets for LEVEL
+.PHONY: synth floorplan grid scan place views timing flow-ci check-floorplan early equiv clean-level
+
+synth: build/$(LEVEL)/synth/synth.v
+floorplan: build/$(LEVEL)/floorplan.odb
+grid: build/$(LEVEL)/grid.odb
+scan: build/$(LEVEL)/scan.odb
+place: build/$(LEVEL)/place.odb
+views: build/hiz_tile/views.done
+timing: build/$(LEVEL)/place_timing.txt
+
+# Both levels as far as the flow goes
+flow-ci: $(foreach level,$(LEVELS),build/$(level)/place_timing.txt)
+	$(MAKE) check-floorplan early equiv
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(foreach level,$(LEVELS),build/$(level)/place.def)
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py --level $$level --def build/$$level/place.def; \
+	done
+
+# Constraints and taps before routing
+early: $(foreach level,$(LEVELS),build/$(level)/place.def)
+	for level in $(LEVELS); do \
+	  signoff run -j $(THREADS) signoff/$$level.toml --early build/$$level/place.def; \
+	done
+
+# Last netlist of the flow against the RTL
+equiv: $(foreach level,$(LEVELS),build/$(level)/equiv/result.txt)
+
+build/%/equiv/result.txt: build/%/place.v $$($$*_FILE_LIST) $$(call rtl_files,$$*) $(EQUIV_JOB)
+	@echo "== Equivalence of $*"
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call write_reference,$*,$(@D)/in/reference.v)
+	cp $< $(@D)/in/netlist.v
+	cp -r build/$*/synth/stages $(@D)/in/stages
+	$(call write_job,$*,$(@D)/job.yaml)
+	$(call run_equivalence,$(realpath $(@D)))
+	mv $(@D)/result.log $@
+
+include flow/dft.mk
+include flow/backend.mk
+
+clean-level:
+	rm -rf build/$(LEVEL)

@@ -1,0 +1,110 @@
+# Back-end stages: clock tree, routing, finish, stream-out, views and reports
+
+OPENROAD ?= openroad
+CTS_FROM ?= stitch
+BACKEND_COMMON = $(LAYOUT_COMMON) flow/$*/backend.tcl
+
+# Blocks and macros of the top, for the stream-out
+euphorbia_hiz_GDS_BLOCKS := build/hiz_tile/final/final.gds
+euphorbia_hiz_GDS_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef build/hiz_tile/views/hiz_tile.lef
+hiz_tile_GDS_BLOCKS :=
+hiz_tile_GDS_LEFS :=
+
+# The top takes the views of the routed tile
+euphorbia_hiz_NEEDS := build/hiz_tile/views/routed.done
+
+# Clock tree with timing repair
+build/%/cts.sum: build/%/$(CTS_FROM).odb FORCE
+	$(call content_sum,$< $(BACKEND_COMMON) flow/cts.tcl)
+
+build/%/cts.odb: build/%/cts.sum
+	@echo "== Clock tree of $*"
+	$(call run_layout,$*,flow/cts.tcl,build/$*/logs/cts.log,FROM=$(CTS_FROM))
+
+# Global routing with timing repair
+build/%/groute.sum: build/%/cts.odb FORCE
+	$(call content_sum,$< $(BACKEND_COMMON) flow/route.tcl)
+
+build/%/groute.odb: build/%/groute.sum
+	@echo "== Global routing of $*"
+	$(call run_layout,$*,flow/route.tcl,build/$*/logs/groute.log,STEP=global)
+
+# Detailed routing
+build/%/route.sum: build/%/groute.odb FORCE
+	$(call content_sum,$< $(BACKEND_COMMON) flow/route.tcl)
+
+build/%/route.odb: build/%/route.sum
+	@echo "== Detailed routing of $*"
+	$(call run_layout,$*,flow/route.tcl,build/$*/logs/route.log,STEP=detailed)
+
+# Fill, final checks and extraction
+build/%/final.sum: build/%/route.odb FORCE
+	$(call content_sum,$< $(BACKEND_COMMON) flow/finish.tcl)
+
+build/%/final/final.odb: build/%/final.sum
+	@echo "== Finish of $*"
+	$(call run_layout,$*,flow/finish.tcl,build/$*/logs/finish.log)
+
+build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/final/final.odb ;
+
+# Stream-out, with each block's own GDS placed unchanged
+build/%/gds.sum: build/%/final/final.def $$($$*_GDS_BLOCKS) FORCE
+	$(call content_sum,$< $($*_GDS_BLOCKS) $($*_GDS_LEFS) flow/gds.py)
+
+build/%/final/final.gds: build/%/gds.sum
+	@echo "== Stream-out of $*"
+	$(PYTHON) flow/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def build/$*/final/final.def \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $($*_GDS_LEFS) \
+	  --cells $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --blocks $($*_GDS_BLOCKS) --empty 'fakeram.*' --out $@ 2>&1 | tee build/$*/logs/gds.log
+
+# Picture of each routed level
+define picture_rule
+build/$(1)/final/$(1).png: build/$(1)/final/final.def flow/picture.tcl
+	@echo "== Picture of $(1)"
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(1)/logs/picture.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
+
+# Views of the routed tile, one corner a session
+build/hiz_tile/views/routed.sum: build/hiz_tile/final/final.odb FORCE
+	$(call content_sum,$< build/hiz_tile/final/final.spef flow/block_views.tcl flow/setup.tcl constraints/hiz_tile/flow.sdc)
+
+build/hiz_tile/views/routed.done: build/hiz_tile/views/routed.sum
+	@echo "== Views of the routed hiz_tile"
+	for corner in slow fast typical; do \
+	  $(call run_layout,hiz_tile,flow/block_views.tcl,build/hiz_tile/logs/routed_views_$$corner.log,CORNER=$$corner); \
+	done
+	touch $@
+
+# Clock insertion and skew of a stage at each corner
+build/%/reports/clock.txt: build/%/final/final.odb $$(if $$($$*_GDS_BLOCKS),build/hiz_tile/reports/clock.txt) scripts/clock_report.tcl
+	@echo "== Clock report of $*"
+	for corner in slow fast typical; do \
+	  $(call run_layout,$*,scripts/clock_report.tcl,build/$*/logs/clock_$$corner.log,STAGE=final/final CORNER=$$corner); \
+	done
+	cat build/$*/reports/clock_final_{slow,fast,typical}.txt > $@
+
+# Flat timing of both levels by mode and corner
+build/%/reports/flat_timing.txt: build/%/final/final.odb $$(if $$($$*_GDS_BLOCKS),build/hiz_tile/final/final.odb) scripts/flat_timing.tcl
+	@echo "== Flat timing of $*"
+	@rm -f $@
+	for mode in func capture shift; do \
+	  for corner in slow fast; do \
+	    $(call run_layout,$*,scripts/flat_timing.tcl,build/$*/logs/flat_$${mode}_$$corner.log,MODE=$$mode CORNER=$$corner REPORT=$@); \
+	  done; \
+	done
+
+# Stage targets for LEVEL
+.PHONY: cts groute route finish gds picture routed-views clock-report flat-timing backend
+
+cts: build/$(LEVEL)/cts.odb
+groute: build/$(LEVEL)/groute.odb
+route: build/$(LEVEL)/route.odb
+finish: build/$(LEVEL)/final/final.odb
+gds: build/$(LEVEL)/final/final.gds
+picture: build/$(LEVEL)/final/$(LEVEL).png
+routed-views: build/hiz_tile/views/routed.done
+clock-report: build/$(LEVEL)/reports/clock.txt
+flat-timing: build/$(LEVEL)/reports/flat_timing.txt
+backend: gds picture clock-report
