@@ -77,7 +77,7 @@
       "+test=depth_states",
       "+test=disp_stall",
       "+test=resets",
-      "+test=back_to_back",
+      "+test=test_modes",
       "+test=bin_sizes",
       "+test=axi",
       "+test=random",

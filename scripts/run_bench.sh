@@ -7,13 +7,14 @@ build=build/bench
 design_list=${DESIGN_LIST:-rtl/euphorbia_hiz_sim.f}
 period_ns=${PERIOD_NS:-0.714}
 cell_dir=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
-tests=${TESTS:-"virus cells multibin bin_boundary depth_states disp_stall resets back_to_back bin_sizes axi random cases"}
+tests=${TESTS:-"virus cells multibin bin_boundary depth_states disp_stall resets test_modes bin_sizes axi random cases"}
+threads=${THREADS:-4}
 mkdir -p "$build/logs"
 
 # Build
 echo "building the testbench in $build"
 start=$(date +%s.%N)
-if ! verilator --binary --timing -Wno-fatal --top-module tb -j "$(nproc)" -O3 \
+if ! verilator --binary --timing -Wno-fatal --top-module tb -j "$threads" -O3 \
     --Mdir "$build/obj" -o tb_sim -f "$design_list" -f tb/euphorbia_hiz_tb.f \
     -v "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     -v "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" \

@@ -53,6 +53,10 @@ module tb;
   logic s_axi_rready = 1'b0;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic capture_sel = 1'b0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   euphorbia_hiz dut (
@@ -61,10 +65,10 @@ module tb;
     .scan_clk(scan_clk),
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .capture_sel(1'b0),
-    .scan_in(16'h0000),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .capture_sel(capture_sel),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .bin_valid(bin_valid),
     .bin_ready(bin_ready),
@@ -103,6 +107,10 @@ module tb;
   longint axi_edge = 0;
   int errors = 0;
   bit finished = 1'b0;
+
+  // Test mode state
+  bit test_hold = 1'b0;
+  bit scan_clk_run = 1'b1;
 
   // Link pacing
   int bin_gap_percent = 0;
@@ -214,6 +222,15 @@ module tb;
       axi_clk = ~axi_clk;
       #(period_ns / 2.0);
       clk = 1'b0;
+    end
+  end
+
+  // Scan clock, asynchronous to clk
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      if (scan_clk_run || scan_clk) scan_clk = ~scan_clk;
     end
   end
 
@@ -400,94 +417,99 @@ module tb;
       core_rise_samples++;
     end
 
-    bin_move = bin_valid && bin_ready;
-    disp_move = disp_valid && disp_ready;
+    if (test_hold) begin
+      if (reset_active) flush_core();
+      last_progress = cycle;
+    end else begin
+      bin_move = bin_valid && bin_ready;
+      disp_move = disp_valid && disp_ready;
 
-    if (cycle >= 4) begin
-      // Check the reset rules
-      if (reset_active) begin
-        flush_core();
-      end else begin
-        if ($isunknown({bin_ready, disp_valid})) fail("bin_ready or disp_valid unknown");
-        if (disp_valid && $isunknown(disp_data)) fail("disp_data unknown while valid");
+      if (cycle >= 4) begin
+        // Check the reset rules
+        if (reset_active) begin
+          flush_core();
+        end else begin
+          if ($isunknown({bin_ready, disp_valid})) fail("bin_ready or disp_valid unknown");
+          if (disp_valid && $isunknown(disp_data)) fail("disp_data unknown while valid");
+        end
+        if (rst_n && core_rise_samples >= 1 && core_rise_samples <= 3 && bin_ready) fail("bin_ready high before the tiles leave reset");
+        if (rst_n && core_rise_samples == 9 && !bin_ready) fail("bin_ready still low eight edges after rst_n rose");
+
+        // Expect bin_ready while the word's record bank is free
+        if (rst_n && !reset_active && core_rise_samples > 10 && bin_valid && !bin_ready) begin
+          bin_number = model.bins_closed;
+          if (bin_number < 2) fail($sformatf("bin_ready low for bin %0d with both record banks free", bin_number));
+          else if (closed_bins.exists(bin_number - 2) && closed_bins[bin_number - 2].first_word >= 0 &&
+                   closed_bins[bin_number - 2].first_word + 2 <= cycle)
+            fail($sformatf("bin_ready low for bin %0d after bin %0d left its bank", bin_number, bin_number - 2));
+        end
+
+        // Take binner words
+        if (bin_valid && !bin_ready) bin_stall_cycles++;
+        if (bin_move) begin
+          if (reset_active) fail("binner word taken while the core is in reset");
+          accept_word(bin_data);
+          last_progress = cycle;
+        end
+
+        // Check dispatch words
+        if (disp_valid && !reset_active && !sb_in_bin && !sb_presented) begin
+          sb_presented = 1'b1;
+          sb_present_cycle = cycle;
+          sb_window_low = (word_count > 5) ? word_ring[(word_count - 6) % 8] : core_release_cycle;
+        end
+        if (disp_move) begin
+          if (reset_active) fail("dispatch word moved while the core is in reset");
+          else check_word(disp_data);
+          last_progress = cycle;
+        end
+        if (disp_valid && !reset_active && disp_data[63:56] != 0) fail("reserved dispatch bits set");
       end
-      if (rst_n && core_rise_samples >= 1 && core_rise_samples <= 3 && bin_ready) fail("bin_ready high before the tiles leave reset");
-      if (rst_n && core_rise_samples == 9 && !bin_ready) fail("bin_ready still low eight edges after rst_n rose");
 
-      // Expect bin_ready while the word's record bank is free
-      if (rst_n && !reset_active && core_rise_samples > 10 && bin_valid && !bin_ready) begin
-        bin_number = model.bins_closed;
-        if (bin_number < 2) fail($sformatf("bin_ready low for bin %0d with both record banks free", bin_number));
-        else if (closed_bins.exists(bin_number - 2) && closed_bins[bin_number - 2].first_word >= 0 &&
-                 closed_bins[bin_number - 2].first_word + 2 <= cycle)
-          fail($sformatf("bin_ready low for bin %0d after bin %0d left its bank", bin_number, bin_number - 2));
+      // Drive the binner
+      if (!rst_n) bin_valid <= 1'b0;
+      else if (!bin_valid || bin_move) begin
+        if (bin_queue.size() > 0 && !(bin_gap_percent > 0 && link_rng.chance(bin_gap_percent))) begin
+          bin_data <= bin_queue.pop_front();
+          bin_valid <= 1'b1;
+        end else bin_valid <= 1'b0;
       end
 
-      // Take binner words
-      if (bin_valid && !bin_ready) bin_stall_cycles++;
-      if (bin_move) begin
-        if (reset_active) fail("binner word taken while the core is in reset");
-        accept_word(bin_data);
-        last_progress = cycle;
+      // Drive the shading cores' ready
+      disp_ready <= !disp_hold && !(disp_stall_percent > 0 && link_rng.chance(disp_stall_percent));
+
+      // Stop a stuck run
+      if ((bin_queue.size() != 0 || expected_bins.size() != 0 || sb_in_bin) && cycle - last_progress > STUCK_CYCLE_LIMIT && !disp_hold) begin
+        fail($sformatf("no progress for %0d cycles, %0d words to send, %0d bins expected", STUCK_CYCLE_LIMIT,
+                       bin_queue.size(), expected_bins.size()));
+        end_run();
       end
-
-      // Check dispatch words
-      if (disp_valid && !reset_active && !sb_in_bin && !sb_presented) begin
-        sb_presented = 1'b1;
-        sb_present_cycle = cycle;
-        sb_window_low = (word_count > 5) ? word_ring[(word_count - 6) % 8] : core_release_cycle;
-      end
-      if (disp_move) begin
-        if (reset_active) fail("dispatch word moved while the core is in reset");
-        else check_word(disp_data);
-        last_progress = cycle;
-      end
-      if (disp_valid && !reset_active && disp_data[63:56] != 0) fail("reserved dispatch bits set");
-    end
-
-    // Drive the binner
-    if (!rst_n) bin_valid <= 1'b0;
-    else if (!bin_valid || bin_move) begin
-      if (bin_queue.size() > 0 && !(bin_gap_percent > 0 && link_rng.chance(bin_gap_percent))) begin
-        bin_data <= bin_queue.pop_front();
-        bin_valid <= 1'b1;
-      end else bin_valid <= 1'b0;
-    end
-
-    // Drive the shading cores' ready
-    disp_ready <= !disp_hold && !(disp_stall_percent > 0 && link_rng.chance(disp_stall_percent));
-
-    // Stop a stuck run
-    if ((bin_queue.size() != 0 || expected_bins.size() != 0 || sb_in_bin) && cycle - last_progress > STUCK_CYCLE_LIMIT && !disp_hold) begin
-      fail($sformatf("no progress for %0d cycles, %0d words to send, %0d bins expected", STUCK_CYCLE_LIMIT,
-                     bin_queue.size(), expected_bins.size()));
-      end_run();
+      if (errors > 60) end_run();
+      if (!(bin_queue.size() != 0 || expected_bins.size() != 0 || sb_in_bin)) last_progress = cycle;
     end
     if (cycle > RUN_CYCLE_LIMIT) begin
       fail("run cycle limit reached");
       end_run();
     end
-    if (errors > 60) end_run();
-    if (!(bin_queue.size() != 0 || expected_bins.size() != 0 || sb_in_bin)) last_progress = cycle;
 
     cycle <= cycle + 1;
   end
 
   // No transfer while a domain is in reset
-  assert property (@(posedge clk) disable iff (cycle < 4) !core_sync[1] |-> !bin_ready && !disp_valid)
+  assert property (@(posedge clk) disable iff (test_hold || cycle < 4) !core_sync[1] |-> !bin_ready && !disp_valid)
     else fail("bin_ready or disp_valid high while the core is in reset");
-  assert property (@(posedge axi_clk) disable iff (axi_edge < 4)
+  assert property (@(posedge axi_clk) disable iff (test_hold || axi_edge < 4)
                    !axi_sync[1] |-> !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
     else fail("AXI4-Lite ready or valid high while axi_rst_n is in effect");
 
   // Valid holds with stable data until the transfer
-  assert property (@(posedge clk) disable iff (!rst_n || !core_sync[1]) disp_valid && !disp_ready |=> disp_valid && $stable(disp_data))
+  assert property (@(posedge clk) disable iff (test_hold || !rst_n || !core_sync[1]) disp_valid && !disp_ready |=> disp_valid && $stable(disp_data))
     else fail("dispatch word withdrawn or changed before it moved");
-  assert property (@(posedge clk) disable iff (!rst_n) bin_valid && !bin_ready |=> bin_valid && $stable(bin_data))
+  assert property (@(posedge clk) disable iff (test_hold || !rst_n) bin_valid && !bin_ready |=> bin_valid && $stable(bin_data))
     else fail("binner word withdrawn or changed before it moved");
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n || !axi_sync[1]) s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
+  assert property (@(posedge axi_clk) disable iff (test_hold || !axi_rst_n || !axi_sync[1]) s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
     else fail("write response withdrawn or changed before it was taken");
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n || !axi_sync[1])
+  assert property (@(posedge axi_clk) disable iff (test_hold || !axi_rst_n || !axi_sync[1])
                    s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable({s_axi_rresp, s_axi_rdata}))
     else fail("read response withdrawn or changed before it was taken");
 
@@ -504,87 +526,94 @@ module tb;
     axi_sync <= {axi_sync[0], axi_rst_n};
     axi_reset_active = reset_active;
 
-    aw_move = s_axi_awvalid && s_axi_awready;
-    w_move = s_axi_wvalid && s_axi_wready;
-    b_move = s_axi_bvalid && s_axi_bready;
-    ar_move = s_axi_arvalid && s_axi_arready;
-    r_move = s_axi_rvalid && s_axi_rready;
+    if (!test_hold) begin
+      aw_move = s_axi_awvalid && s_axi_awready;
+      w_move = s_axi_wvalid && s_axi_wready;
+      b_move = s_axi_bvalid && s_axi_bready;
+      ar_move = s_axi_arvalid && s_axi_arready;
+      r_move = s_axi_rvalid && s_axi_rready;
 
-    // Hand the handshakes to the access tasks
-    if (aw_move) aw_moves++;
-    if (w_move) w_moves++;
-    if (b_move) begin
-      b_moves++;
-      b_resp_seen = s_axi_bresp;
-    end
-    if (ar_move) begin
-      ar_moves++;
-      last_ar_edge = axi_edge;
-      last_ar_cycle = cycle;
-    end
-    if (r_move) begin
-      r_moves++;
-      r_data_seen = s_axi_rdata;
-      r_resp_seen = s_axi_rresp;
-      last_r_cycle = cycle;
-    end
+      // Hand the handshakes to the access tasks
+      if (aw_move) aw_moves++;
+      if (w_move) w_moves++;
+      if (b_move) begin
+        b_moves++;
+        b_resp_seen = s_axi_bresp;
+      end
+      if (ar_move) begin
+        ar_moves++;
+        last_ar_edge = axi_edge;
+        last_ar_cycle = cycle;
+      end
+      if (r_move) begin
+        r_moves++;
+        r_data_seen = s_axi_rdata;
+        r_resp_seen = s_axi_rresp;
+        last_r_cycle = cycle;
+      end
 
-    if (axi_edge >= 4) begin
-      if (reset_active) begin
-        mon_aw_taken = 1'b0;
-        mon_w_taken = 1'b0;
-        mon_b_wait = 1'b0;
-        mon_ar_pending = 1'b0;
-      end else begin
-        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
-          fail("AXI4-Lite ready or valid unknown");
-
-        // Check ready while idle
-        if (axi_rst_n) begin
-          if (!mon_aw_taken && !mon_w_taken && !mon_b_wait && !(s_axi_awready && s_axi_wready))
-            fail("awready or wready low with no write in progress");
-          if (!mon_ar_pending && !s_axi_arready) fail("arready low with no read in progress");
-        end
-
-        // Check response timing
-        if (s_axi_bvalid) begin
-          if (!mon_b_wait) fail("bvalid with no write taken");
-          else if (axi_edge < mon_both_edge + 3) fail("write response before the write took effect");
-        end else if (mon_b_wait && axi_edge == mon_both_edge + 3) fail("write response not on the edge after the write");
-        if (s_axi_rvalid) begin
-          if (!mon_ar_pending) fail("rvalid with no read taken");
-          else if (axi_edge < mon_ar_edge + 2) fail("read data early");
-        end else if (mon_ar_pending && axi_edge == mon_ar_edge + 2) fail("read data not one edge after the address");
-
-        if (b_move) begin
+      if (axi_edge >= 4) begin
+        if (reset_active) begin
           mon_aw_taken = 1'b0;
           mon_w_taken = 1'b0;
           mon_b_wait = 1'b0;
-        end
-        if (r_move) mon_ar_pending = 1'b0;
-        if (aw_move) begin
-          if (mon_aw_taken) fail("second write address taken during a write");
-          mon_aw_taken = 1'b1;
-        end
-        if (w_move) begin
-          if (mon_w_taken) fail("second write data taken during a write");
-          mon_w_taken = 1'b1;
-        end
-        if ((aw_move || w_move) && mon_aw_taken && mon_w_taken && !mon_b_wait) begin
-          mon_b_wait = 1'b1;
-          mon_both_edge = axi_edge;
-        end
-        if (ar_move) begin
-          if (mon_ar_pending) fail("second read address taken during a read");
-          mon_ar_pending = 1'b1;
-          mon_ar_edge = axi_edge;
+          mon_ar_pending = 1'b0;
+        end else begin
+          if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+            fail("AXI4-Lite ready or valid unknown");
+
+          // Check ready while idle
+          if (axi_rst_n) begin
+            if (!mon_aw_taken && !mon_w_taken && !mon_b_wait && !(s_axi_awready && s_axi_wready))
+              fail("awready or wready low with no write in progress");
+            if (!mon_ar_pending && !s_axi_arready) fail("arready low with no read in progress");
+          end
+
+          // Check one transfer at a time
+          if (mon_aw_taken && s_axi_awready) fail("awready high while a write address is held");
+          if (mon_w_taken && s_axi_wready) fail("wready high while write data is held");
+          if (mon_ar_pending && s_axi_arready) fail("arready high while a read is in progress");
+
+          // Check response timing
+          if (s_axi_bvalid) begin
+            if (!mon_b_wait) fail("bvalid with no write taken");
+            else if (axi_edge < mon_both_edge + 3) fail("write response before the write took effect");
+          end else if (mon_b_wait && axi_edge == mon_both_edge + 3) fail("write response not on the edge after the write");
+          if (s_axi_rvalid) begin
+            if (!mon_ar_pending) fail("rvalid with no read taken");
+            else if (axi_edge < mon_ar_edge + 2) fail("read data early");
+          end else if (mon_ar_pending && axi_edge == mon_ar_edge + 2) fail("read data not one edge after the address");
+
+          if (b_move) begin
+            mon_aw_taken = 1'b0;
+            mon_w_taken = 1'b0;
+            mon_b_wait = 1'b0;
+          end
+          if (r_move) mon_ar_pending = 1'b0;
+          if (aw_move) begin
+            if (mon_aw_taken) fail("second write address taken during a write");
+            mon_aw_taken = 1'b1;
+          end
+          if (w_move) begin
+            if (mon_w_taken) fail("second write data taken during a write");
+            mon_w_taken = 1'b1;
+          end
+          if ((aw_move || w_move) && mon_aw_taken && mon_w_taken && !mon_b_wait) begin
+            mon_b_wait = 1'b1;
+            mon_both_edge = axi_edge;
+          end
+          if (ar_move) begin
+            if (mon_ar_pending) fail("second read address taken during a read");
+            mon_ar_pending = 1'b1;
+            mon_ar_edge = axi_edge;
+          end
         end
       end
-    end
 
-    // Pace the response readies
-    s_axi_bready <= axi_rst_n && !(axi_ready_stall_percent > 0 && axi_rng.chance(axi_ready_stall_percent));
-    s_axi_rready <= axi_rst_n && !rready_hold && !(axi_ready_stall_percent > 0 && axi_rng.chance(axi_ready_stall_percent));
+      // Pace the response readies
+      s_axi_bready <= axi_rst_n && !(axi_ready_stall_percent > 0 && axi_rng.chance(axi_ready_stall_percent));
+      s_axi_rready <= axi_rst_n && !rready_hold && !(axi_ready_stall_percent > 0 && axi_rng.chance(axi_ready_stall_percent));
+    end
 
     axi_edge <= axi_edge + 1;
   end
@@ -933,6 +962,125 @@ module tb;
     return stimulus.range(100, 256);
   endfunction
 
+  // Bin builder for the sweeps
+  logic [303:0] build_records[$];
+  bit build_used[512];
+  int build_base;
+  int build_count;
+  int build_tag;
+
+  function automatic void build_start(int tag);
+    build_records.delete();
+    foreach (build_used[c]) build_used[c] = 1'b0;
+    build_base = model.bins_closed;
+    build_count = 0;
+    build_tag = tag;
+  endfunction
+
+  function automatic void build_flush();
+    if (build_records.size() == 0) return;
+    send_bin(build_records, build_tag + build_count);
+    build_count++;
+    build_records.delete();
+    foreach (build_used[c]) build_used[c] = 1'b0;
+  endfunction
+
+  function automatic void build_room(int size);
+    if (build_records.size() + size > 256) build_flush();
+  endfunction
+
+  // Pick a cell of the tile not yet used in this bin
+  function automatic int build_cell(int tile, int size);
+    int free[$];
+    build_room(size);
+    for (int attempt = 0; attempt < 2 && free.size() == 0; attempt++) begin
+      if (attempt == 1) build_flush();
+      for (int l = 0; l < 64; l++) begin
+        int number = 32 * tile_cy(tile, l / 8) + tile_cx(tile, l % 8);
+        if (!build_used[number]) free.push_back(number);
+      end
+    end
+    begin
+      int pick = free[stimulus.below(free.size())];
+      build_used[pick] = 1'b1;
+      return pick;
+    end
+  endfunction
+
+  // Add a record; sent -1 leaves it unchecked
+  function automatic void build_add(logic [303:0] rec, int sent, string note);
+    if (sent >= 0) expect_sent(build_base + build_count, build_records.size(), sent != 0, note);
+    build_records.push_back(rec);
+  endfunction
+
+  function automatic int magnitude(int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // Triangle around one sample, too small to hold another; its first side runs through the sample. Each edge is
+  // scaled by a random factor, which moves the high bits of every offset and keeps the covered region.
+  function automatic logic [303:0] sample_record(int cx, int cy, int s, int tight, int shift);
+    int x = 64 * cx + model.sample_x[s];
+    int y = 64 * cy + model.sample_y[s];
+    int vx[3];
+    int vy[3];
+    int dx;
+    int dy;
+    int nx;
+    int ny;
+    logic [303:0] rec = '0;
+
+    do begin
+      dx = stimulus.range(-3, 3);
+      dy = stimulus.range(-3, 3);
+      nx = stimulus.range(-3, 3);
+      ny = stimulus.range(-3, 3);
+    end while (dx * ny == dy * nx);
+    vx = '{x - dx, x + dx, x + nx};
+    vy = '{y - dy, y + dy, y + ny};
+
+    for (int side = 0; side < 3; side++) begin
+      int i = side;
+      int j = (side + 1) % 3;
+      int k = (side + 2) % 3;
+      int a = vy[i] - vy[j];
+      int b = vx[j] - vx[i];
+      int c = vx[i] * vy[j] - vx[j] * vy[i];
+      int limit;
+      int scale;
+      if (a * vx[k] + b * vy[k] + c < 0) begin
+        a = -a;
+        b = -b;
+        c = -c;
+      end
+      limit = 32767 / ((magnitude(a) > magnitude(b)) ? magnitude(a) : magnitude(b));
+      if (c != 0 && 134217000 / magnitude(c) < limit) limit = 134217000 / magnitude(c);
+      scale = stimulus.range(1, limit);
+      rec = rec_edge(rec, (tight + side) % 3, a * scale, b * scale, c * scale - ((side == 0) ? shift : 0));
+    end
+    return rec_box(rec, cx, cx, cy, cy);
+  endfunction
+
+  // One-sample primitive on a steep plane
+  function automatic logic [303:0] sample_probe(int cx, int cy, int s, int depth, int func);
+    int z_a = stimulus.range(-131072, 131071);
+    int z_b = stimulus.range(-131072, 131071);
+    logic [303:0] rec = sample_record(cx, cy, s, stimulus.below(3), 0);
+    rec = rec_plane(rec, z_a, z_b, depth - z_a * (64 * cx + model.sample_x[s]) - z_b * (64 * cy + model.sample_y[s]));
+    return rec_state(rec, func, 1'b1, stimulus.chance(50), stimulus.chance(30));
+  endfunction
+
+  // Distance beyond a clamp limit
+  function automatic int clamp_distance(int pick);
+    int k = stimulus.below(24);
+    case (pick % 4)
+      0: return 1;
+      1: return 1 << k;
+      2: return (1 << k) + stimulus.below(1 << k);
+      default: return 32'h100_0000 + stimulus.below(32'h300_0000);
+    endcase
+  endfunction
+
   // Rates over the bins after the first of a group
   function automatic real bin_rate(int first, int last, bit cells);
     longint cycles = closed_bins[last].first_word - closed_bins[first].first_word;
@@ -973,6 +1121,461 @@ module tb;
       end
     end
   end
+
+  // Sweeps
+
+  // Sample coverage sweep
+  task automatic sample_sweep();
+    wait_drain();
+    build_start(14'h240);
+    for (int s = 0; s < 64; s++) begin
+      for (int t = 0; t < 8; t++) begin
+        for (int tight = 0; tight < 3; tight++) begin
+          for (int shift = 0; shift < 2; shift++) begin
+            logic [303:0] rec = sample_record(tile_cx(t, stimulus.below(8)), tile_cy(t, stimulus.below(8)), s, tight, shift);
+            rec = rec_plane(rec, stimulus.range(-3000, 3000), stimulus.range(-3000, 3000), stimulus.range(0, 32'hFFFFFF));
+            rec = rec_state(rec, stimulus.below(8), 1'b0, stimulus.chance(50), stimulus.chance(50));
+            build_room(1);
+            build_add(rec, shift == 0, $sformatf("tile %0d sample %0d with edge %0d %s", t, s, tight,
+                                                 (shift == 0) ? "through it" : "one below it"));
+          end
+        end
+      end
+    end
+    build_flush();
+    $display("PROGRESS cells: sample sweep of %0d bins queued", build_count);
+    wait_drain();
+  endtask
+
+  // Sample depth sweep
+  task automatic sample_depth_sweep();
+    wait_drain();
+    build_start(14'h5A0);
+    for (int level = 0; level < 4; level++) begin
+      for (int s = 0; s < 64; s++) begin
+        for (int t = 0; t < 8; t++) begin
+          int bound;
+          int k;
+          int target = build_cell(t, 4);
+          int cx = target % 32;
+          int cy = target / 32;
+
+          // Pick a bound: random, just below the far plane, anywhere below it, or just above zero
+          case (level)
+            0: bound = stimulus.range(1, 32'hFFFFFE);
+            1: begin
+              k = stimulus.below(14);
+              bound = 32'h100_0000 - (1 << k) - stimulus.below(1 << k);
+            end
+            2: begin
+              k = stimulus.below(24);
+              bound = 32'h100_0000 - (1 << k) - stimulus.below(1 << k);
+            end
+            default: begin
+              k = stimulus.below(23);
+              bound = (1 << k) + stimulus.below(1 << k);
+            end
+          endcase
+
+          // Seed the bound, then probe one below it and at it
+          build_add(cell_record(cx, cy, bound, LESS, 1'b1, 1'b1, 1'b0), bound < 32'hFFFFFF, "seed of a sample probe");
+          build_add(sample_probe(cx, cy, s, bound - 1, LESS), 1,
+                    $sformatf("tile %0d sample %0d LESS one below a bound of %06h", t, s, bound));
+          build_add(sample_probe(cx, cy, s, bound, LESS), 0,
+                    $sformatf("tile %0d sample %0d LESS at a bound of %06h", t, s, bound));
+          build_add(sample_probe(cx, cy, s, bound, LEQUAL), 1,
+                    $sformatf("tile %0d sample %0d LEQUAL at a bound of %06h", t, s, bound));
+        end
+      end
+    end
+    build_flush();
+    $display("PROGRESS depth_states: sample depth sweep of %0d bins queued", build_count);
+    wait_drain();
+  endtask
+
+  // Depth clamp sweep
+  task automatic clamp_sweep();
+    wait_drain();
+    build_start(14'h5C0);
+    for (int s = 0; s < 64; s++) begin
+      for (int t = 0; t < 8; t++) begin
+        int far = 32'hFFFFFF + clamp_distance(s + t);
+        int near = -clamp_distance(s + t + 1);
+        int target = build_cell(t, 2);
+        int cx = target % 32;
+        int cy = target / 32;
+
+        // Probe beyond the far plane on a clear cell
+        build_add(sample_probe(cx, cy, s, far, LESS), 0, $sformatf("tile %0d sample %0d LESS at %0h, beyond the far plane", t, s, far));
+        build_add(sample_probe(cx, cy, s, far, LEQUAL), 1, $sformatf("tile %0d sample %0d LEQUAL at %0h, beyond the far plane", t, s, far));
+        // Probe below zero on a cell bounded at zero
+        target = build_cell(t, 4);
+        cx = target % 32;
+        cy = target / 32;
+        build_add(cell_record(cx, cy, -stimulus.range(1, 32'h100000), LESS, 1'b1, 1'b1, 1'b0), 1, "seed at zero");
+        build_add(sample_probe(cx, cy, s, near, LEQUAL), 1, $sformatf("tile %0d sample %0d LEQUAL at %0d on zero", t, s, near));
+        build_add(sample_probe(cx, cy, s, near, LESS), 0, $sformatf("tile %0d sample %0d LESS at %0d on zero", t, s, near));
+        build_add(sample_probe(cx, cy, s, 1, LEQUAL), 0, $sformatf("tile %0d sample %0d LEQUAL at 1 on zero", t, s));
+      end
+    end
+    build_flush();
+    $display("PROGRESS depth_states: clamp sweep of %0d bins queued", build_count);
+    wait_drain();
+  endtask
+
+  // Stored bound sweep
+  // A flat depth and its complement set every stored bit both ways; the sloped write gives each cell its own bound.
+  task automatic store_sweep();
+    int flat = stimulus.range(2, 32'hFFFFFD);
+    wait_drain();
+    build_start(14'h5E0);
+    for (int round = 0; round < 3; round++) begin
+      logic [303:0] writer = cell_record(0, 0, (round == 0) ? flat : (~flat & 32'hFFFFFF), LESS, 1'b1, 1'b1, 1'b0);
+      int bound[512];
+      int order[512];
+      if (round == 2) writer = rec_plane(writer, stimulus.range(-400, 400), stimulus.range(-400, 400),
+                                         stimulus.range(32'h300000, 32'hC00000));
+      writer = rec_box(writer, 0, 31, 0, 15);
+
+      // Read the cells in a shuffled order
+      for (int c = 0; c < 512; c++) begin
+        bound[c] = cell_depth_max(writer, c % 32, c / 32);
+        order[c] = c;
+      end
+      for (int c = 511; c > 0; c--) begin
+        int other = stimulus.below(c + 1);
+        int held = order[c];
+        order[c] = order[other];
+        order[other] = held;
+      end
+
+      // Start every bin with the whole-bin write
+      foreach (order[i]) begin
+        int c = order[i];
+        if (build_records.size() == 0 || build_records.size() + 2 > 256) begin
+          build_flush();
+          build_add(writer, 1, "whole-bin write");
+        end
+        build_add(cell_record(c % 32, c / 32, bound[c] - 1, LESS, 1'b1, 1'b0, 1'b0), 1,
+                  $sformatf("cell (%0d, %0d) one below its bound %06h", c % 32, c / 32, bound[c]));
+        build_add(cell_record(c % 32, c / 32, bound[c], LESS, 1'b1, 1'b0, 1'b0), 0,
+                  $sformatf("cell (%0d, %0d) at its bound %06h", c % 32, c / 32, bound[c]));
+      end
+      build_flush();
+    end
+    $display("PROGRESS depth_states: store sweep of %0d bins queued", build_count);
+    wait_drain();
+  endtask
+
+  // Back-to-back bin pairs
+  // Fillers ahead of the closing writes move the bin boundary against the loading of the next bin.
+  task automatic bin_pair_sweep();
+    int base;
+    wait_drain();
+    base = model.bins_closed;
+    for (int pair = 0; pair < 54; pair++) begin
+      logic [303:0] old_records[$];
+      logic [303:0] new_records[$];
+      int tile = pair % 8;
+      int writes = 1 + pair % 3;
+      int fillers = (pair / 3) % 9;
+      int cells[3];
+
+      // Pick three cells of the tile, lowered at the end of the old bin
+      for (int w = 0; w < 3; w++) begin
+        do cells[w] = 8 * stimulus.below(8) + stimulus.below(8);
+        while ((w > 0 && cells[w] == cells[0]) || (w > 1 && cells[w] == cells[1]));
+      end
+      for (int f = 0; f < fillers; f++) begin
+        int other = (tile + 1 + stimulus.below(7)) % 8;
+        old_records.push_back(cell_record(tile_cx(other, stimulus.below(8)), tile_cy(other, stimulus.below(8)),
+                                          stimulus.range(32'h100000, 32'hF00000), LESS, 1'b1, 1'b1, 1'b0));
+      end
+      for (int w = 0; w < writes; w++)
+        old_records.push_back(cell_record(tile_cx(tile, cells[w] % 8), tile_cy(tile, cells[w] / 8), 32'h100000 + pair,
+                                          LESS, 1'b1, 1'b1, 1'b0));
+
+      // Test them farther in the first three slots of the new bin
+      for (int r = 0; r < 3; r++) begin
+        int w = (pair % 2 == 0) ? writes - 1 - (r % writes) : r % writes;
+        new_records.push_back(cell_record(tile_cx(tile, cells[w] % 8), tile_cy(tile, cells[w] / 8), 32'h800000 + r,
+                                          (r == 1) ? LEQUAL : LESS, 1'b1, r == 2, 1'b0));
+        expect_sent(base + 2 * pair + 1, r, 1'b1, $sformatf("pair %0d: new bin slot %0d on a cell the old bin lowered", pair, r));
+      end
+      send_bin(old_records, 14'h440 + 2 * pair);
+      send_bin(new_records, 14'h441 + 2 * pair);
+    end
+    wait_drain();
+    $display("PROGRESS bin_boundary: 54 back-to-back bin pairs done");
+  endtask
+
+  // Empty bins among short bins
+  task automatic empty_bin_mix();
+    int sizes[$] = '{0, 4, 0, 0, 1, 4, 2, 1, 0, 4, 3, 0, 5, 0, 4, 1, 1, 0};
+    bit done = 1'b0;
+    for (int b = 0; b < 130; b++) begin
+      logic [303:0] records[$];
+      int size;
+      int pick = stimulus.below(10);
+      if (b < sizes.size()) size = sizes[b];
+      else size = (pick < 3) ? 0 : (pick < 6) ? stimulus.range(1, 2) : (pick < 9) ? stimulus.range(3, 5) : stimulus.range(6, 12);
+      for (int i = 0; i < size; i++) begin
+        int cx = stimulus.below(32);
+        int cy = stimulus.below(16);
+        if (stimulus.chance(30)) begin
+          records.push_back(cell_record(cx, cy, 32'h200000, LESS, 1'b1, 1'b1, 1'b0));
+          if (i + 1 < size) begin
+            records.push_back(cell_record(cx, cy, 32'h600000, LESS, 1'b1, 1'b0, 1'b0));
+            i++;
+          end
+        end else records.push_back(cell_record(cx, cy, stimulus.range(32'h300000, 32'hE00000), LESS, 1'b1, 1'b1, 1'b0));
+      end
+      send_bin(records, 14'h640 + b);
+    end
+
+    // Stall in bursts until every bin is out
+    disp_stall_percent = 0;
+    bin_gap_percent = 0;
+    fork
+      begin
+        while (!done) begin
+          disp_hold = 1'b1;
+          wait_cycles(stimulus.range(0, 40));
+          disp_hold = 1'b0;
+          wait_cycles(stimulus.range(1, 4));
+        end
+      end
+      begin
+        wait_drain();
+        done = 1'b1;
+      end
+    join
+    disp_hold = 1'b0;
+    $display("PROGRESS disp_stall: 130 short and empty bins done");
+  endtask
+
+  // Short core resets with full tile pipelines
+  // Hold rst_n low for two clk edges at least. After one edge the tiles leave reset a cycle after the broadcast and
+  // return a credit that it counts again.
+  task automatic full_pipeline_resets();
+    int low_edges[8] = '{2, 2, 3, 2, 2, 8, 2, 2};
+    for (int round = 0; round < 8; round++) begin
+      logic [303:0] records[$];
+      int base = model.bins_closed;
+
+      // Fill every tile pipeline with one-cell records or whole-bin occluders
+      for (int b = 0; b < 2; b++) begin
+        records.delete();
+        if (round % 2 == 0) begin
+          for (int i = 0; i < 256; i++)
+            records.push_back(rec_box(random_record(), i % 32, i % 32, (i / 32 + round) % 16, (i / 32 + round) % 16));
+        end else begin
+          for (int i = 0; i < 12; i++) records.push_back(rec_box(random_occluder(), 0, 31, 0, 15));
+        end
+        send_bin(records, 14'h6E0 + 2 * round + b);
+      end
+      while (model.bins_closed < base + 1) @(posedge clk);
+      wait_cycles(20 + 7 * round);
+
+      // Pulse rst_n across a few edges
+      @(negedge clk);
+      rst_n = 1'b0;
+      bin_queue.delete();
+      overflow_ref = 1'b0;
+      overflow_change = cycle;
+      repeat (low_edges[round]) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      $display("PROGRESS %0.3f ns: rst_n low at %0d edges with full tile pipelines", $realtime, low_edges[round]);
+
+      // Send fresh bins
+      wait_cycles(12);
+      for (int b = 0; b < 2; b++) random_bin(stimulus.range(20, 60), 14'h6F0 + b);
+      wait_drain();
+      check_counters();
+    end
+  endtask
+
+  // Wait for a handshake count to pass a value
+  task automatic await_moves(input int kind, input longint value, input string what);
+    for (int i = 0; i < 40; i++) begin
+      if ((kind == 0 ? aw_moves : kind == 1 ? w_moves : kind == 2 ? b_moves : kind == 3 ? ar_moves : r_moves) > value) return;
+      next_axi_edge();
+    end
+    fail($sformatf("%s not taken within 40 axi_clk edges", what));
+  endtask
+
+  // Second requests during a transfer
+  task automatic axi_overlap();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint aw_start;
+    longint w_start;
+    longint b_start;
+    longint ar_start;
+    longint r_start;
+    axi_ready_stall_percent = 0;
+    wait_axi_idle();
+    axi_write_busy = 1'b1;
+    axi_read_busy = 1'b1;
+
+    // Send an address alone, then a second address while the first waits for its data
+    aw_start = aw_moves;
+    w_start = w_moves;
+    b_start = b_moves;
+    s_axi_awaddr = ADDR_SCRATCH;
+    s_axi_awvalid = 1'b1;
+    await_moves(0, aw_start, "write address");
+    s_axi_awaddr = ADDR_CTRL;
+    repeat (4) next_axi_edge();
+    if (aw_moves != aw_start + 1) fail("second write address taken while the first waited for its data");
+    s_axi_wdata = 32'h3C3C_0002;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    await_moves(1, w_start, "write data");
+    s_axi_wvalid = 1'b0;
+    await_moves(2, b_start, "write response");
+    await_moves(0, aw_start + 1, "second write address");
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'h0;
+    s_axi_wvalid = 1'b1;
+    await_moves(1, w_start + 1, "second write data");
+    s_axi_wvalid = 1'b0;
+    await_moves(2, b_start + 1, "second write response");
+    axi_write_busy = 1'b0;
+    axi_read_busy = 1'b0;
+    expect_reg(ADDR_SCRATCH, 32'h3C3C_0002, "SCRATCH after a write whose address waited for its data");
+    expect_reg(ADDR_CTRL, 32'h0, "CTRL after the second write");
+
+    // Send data alone, then second data while the first waits for its address
+    wait_axi_idle();
+    axi_write_busy = 1'b1;
+    aw_start = aw_moves;
+    w_start = w_moves;
+    b_start = b_moves;
+    s_axi_wdata = 32'h3C3C_0004;
+    s_axi_wvalid = 1'b1;
+    await_moves(1, w_start, "write data");
+    s_axi_wdata = 32'h3C3C_0008;
+    repeat (4) next_axi_edge();
+    if (w_moves != w_start + 1) fail("second write data taken while the first waited for its address");
+    s_axi_awaddr = ADDR_SCRATCH;
+    s_axi_awvalid = 1'b1;
+    await_moves(0, aw_start, "write address");
+    s_axi_awvalid = 1'b0;
+    await_moves(2, b_start, "write response");
+    await_moves(1, w_start + 1, "second write data");
+    s_axi_wvalid = 1'b0;
+    axi_read(ADDR_SCRATCH, data, resp);
+    if (data != 32'h3C3C_0004 || resp != RESP_OKAY) fail($sformatf("SCRATCH read %08h after a write whose data waited for its address", data));
+    s_axi_awvalid = 1'b1;
+    await_moves(0, aw_start + 1, "second write address");
+    s_axi_awvalid = 1'b0;
+    await_moves(2, b_start + 1, "second write response");
+    axi_write_busy = 1'b0;
+    expect_reg(ADDR_SCRATCH, 32'h3C3C_0008, "SCRATCH after the second write");
+
+    // Send a second read address while the first read's data is held by rready
+    wait_axi_idle();
+    axi_read_busy = 1'b1;
+    rready_hold = 1'b1;
+    ar_start = ar_moves;
+    r_start = r_moves;
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    await_moves(3, ar_start, "read address");
+    s_axi_araddr = ADDR_SCRATCH;
+    repeat (5) next_axi_edge();
+    if (ar_moves != ar_start + 1) fail("second read address taken while the first read's data was held");
+    rready_hold = 1'b0;
+    await_moves(4, r_start, "read data");
+    if (r_data_seen != ID_VALUE) fail($sformatf("first of two reads returned %08h", r_data_seen));
+    await_moves(3, ar_start + 1, "second read address");
+    s_axi_arvalid = 1'b0;
+    await_moves(4, r_start + 1, "second read data");
+    if (r_data_seen != 32'h3C3C_0008) fail($sformatf("second of two reads returned %08h", r_data_seen));
+    axi_read_busy = 1'b0;
+    $display("PROGRESS axi: second requests held back during a write and a read");
+  endtask
+
+  // Port views of both domains
+  function automatic logic [64:0] core_view();
+    return {disp_valid, disp_data};
+  endfunction
+
+  function automatic logic [40:0] axi_view();
+    return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+  endfunction
+
+  task automatic expect_quiet(input int cycles, input string what);
+    logic [64:0] core_start = core_view();
+    logic [40:0] axi_start = axi_view();
+    repeat (cycles) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (core_view() != core_start || axi_view() != axi_start) begin
+        fail($sformatf("a port changed %s", what));
+        return;
+      end
+    end
+  endtask
+
+  // Check two back-to-back capture pulses
+  function automatic void check_pulses(ref int steps[$], input int delay, input string domain);
+    if (steps.size() != 2) fail($sformatf("%0d capture pulses reached the %s domain, expected 2", steps.size(), domain));
+    else if (steps[1] != steps[0] + 1) fail($sformatf("capture pulses on %s edges %0d and %0d", domain, steps[0], steps[1]));
+    else if (steps[0] < delay + 2 || steps[0] > delay + 6)
+      fail($sformatf("first capture pulse on %s edge %0d after scan_en fell, expected %0d to %0d", domain, steps[0],
+                     delay + 2, delay + 6));
+  endfunction
+
+  // Capture with scan_clk stopped
+  task automatic capture_round(input bit select, input int words_moved, ref logic [63:0] words[$]);
+    logic [64:0] core_last;
+    logic [40:0] axi_last;
+    int core_steps[$];
+    int axi_steps[$];
+    int axi_count = 0;
+    string domain = select ? "axi_clk" : "clk";
+
+    // Lower scan_en and watch both domains after every clk edge
+    capture_sel = select;
+    step_off_edge();
+    core_last = core_view();
+    axi_last = axi_view();
+    scan_en = 1'b0;
+    $display("PROGRESS %0.3f ns: scan_en low, capture to %s", $realtime, domain);
+    for (int edge_number = 1; edge_number <= 48; edge_number++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (axi_clk) axi_count++;
+      if (core_view() != core_last) core_steps.push_back(edge_number);
+      if (axi_view() != axi_last) axi_steps.push_back(axi_count);
+      core_last = core_view();
+      axi_last = axi_view();
+    end
+    scan_en = 1'b1;
+    expect_quiet(12, "with scan_en high again and scan_clk stopped");
+
+    // Check two pulses in the selected domain and none in the other
+    if (select) begin
+      check_pulses(axi_steps, 8, "axi_clk");
+      if (core_steps.size() != 0) fail($sformatf("%0d pulses reached the clk domain in a capture to axi_clk", core_steps.size()));
+      if (!s_axi_rvalid || s_axi_arready || s_axi_rdata != ID_VALUE || s_axi_rresp != RESP_OKAY)
+        fail($sformatf("read after two axi_clk pulses: rvalid %0b arready %0b data %08h", s_axi_rvalid, s_axi_arready, s_axi_rdata));
+      if (s_axi_bvalid || s_axi_awready || s_axi_wready)
+        fail($sformatf("write after two axi_clk pulses: bvalid %0b awready %0b wready %0b", s_axi_bvalid, s_axi_awready, s_axi_wready));
+    end else begin
+      check_pulses(core_steps, 16, "clk");
+      if (axi_steps.size() != 0) fail($sformatf("%0d pulses reached the axi_clk domain in a capture to clk", axi_steps.size()));
+      if (!disp_valid || disp_data != words[words_moved + 2])
+        fail($sformatf("dispatch after two clk pulses shows %s, expected %s", word_text(disp_data), word_text(words[words_moved + 2])));
+    end
+    $display("PROGRESS capture to %s: %0d clk edges and %0d axi_clk edges moved, first at %0d", domain, core_steps.size(),
+             axi_steps.size(), select ? ((axi_steps.size() > 0) ? axi_steps[0] : 0) : ((core_steps.size() > 0) ? core_steps[0] : 0));
+  endtask
+
+  // Runs
 
   // Runs
 
@@ -1089,6 +1692,9 @@ module tb;
     records_rate = bin_rate(base + 1, base + 3, 1'b0);
     $display("FIGURE tile_missing_records_per_cycle %0.4f", records_rate);
     if (records_rate < 0.98) fail("tile-missing primitives not taken at one record a cycle");
+
+    sample_sweep();
+    check_expectations();
   endtask
 
   task automatic run_multibin();
@@ -1154,6 +1760,11 @@ module tb;
       wait_drain();
       $display("PROGRESS bin_boundary pass %0d done", pass);
     end
+    bin_gap_percent = 0;
+    disp_stall_percent = 0;
+    bin_pair_sweep();
+    back_to_back_bursts();
+    check_expectations();
   endtask
 
   task automatic run_depth_states();
@@ -1268,6 +1879,10 @@ module tb;
     $display("PROGRESS depth_states: %0d scenarios queued", scenario);
     disp_stall_percent = 20;
     wait_drain();
+    disp_stall_percent = 5;
+    sample_depth_sweep();
+    clamp_sweep();
+    store_sweep();
     check_expectations();
   endtask
 
@@ -1304,6 +1919,8 @@ module tb;
     disp_stall_percent = 85;
     bin_gap_percent = 30;
     wait_drain();
+
+    empty_bin_mix();
   endtask
 
   // Release rst_n so that r1 falls on or between axi_clk edges
@@ -1425,9 +2042,15 @@ module tb;
     random_bin(5, 14'h6F0);
     wait_drain();
     expect_reg(ADDR_SCRATCH, 32'h0, "SCRATCH after both resets");
+
+    disp_stall_percent = 0;
+    bin_gap_percent = 0;
+    axi_ready_stall_percent = 0;
+    full_pipeline_resets();
   endtask
 
-  task automatic run_back_to_back();
+  // Bursts into an empty block
+  task automatic back_to_back_bursts();
     logic [303:0] records[$];
     int stalls;
     int bin_total;
@@ -1450,9 +2073,96 @@ module tb;
       stalls = bin_stall_cycles - stalls;
       if (stalls != 0) fail($sformatf("round %0d: bin_ready low for %0d cycles into an empty block", round, stalls));
       wait_drain();
-      $display("PROGRESS back_to_back round %0d: %0d bins, first word %0d cycles after the first record", round, bin_total,
+      $display("PROGRESS bin_boundary burst %0d: %0d bins, first word %0d cycles after the first record", round, bin_total,
                closed_bins[model.bins_closed - bin_total].first_word - closed_bins[model.bins_closed - bin_total].first_accept);
     end
+  endtask
+
+  task automatic run_test_modes();
+    logic [303:0] records[$];
+    logic [63:0] words[$];
+    int bin_number;
+
+    // Run traffic with scan_clk toggling
+    disp_stall_percent = 20;
+    bin_gap_percent = 10;
+    for (int b = 0; b < 6; b++) random_bin(random_size() % 60, 14'hC00 + b);
+    wait_drain();
+    disp_stall_percent = 0;
+    bin_gap_percent = 0;
+    check_counters();
+
+    // Queue twelve survivors behind a held dispatch link
+    for (int i = 0; i < 12; i++) records.push_back(cell_record((5 * i) % 32, i % 16, 32'h400000 + i, LESS, 1'b1, 1'b1, 1'b0));
+    bin_number = model.bins_closed;
+    disp_hold = 1'b1;
+    send_bin(records, 14'hC10);
+    while (model.bins_closed == bin_number) @(posedge clk);
+    wait_cycles(200);
+    closed_bins[bin_number].words(bypass_now, words);
+    if (!disp_valid || disp_data != words[0]) fail("first word of the held bin not presented");
+
+    // Enter shift mode with scan_clk stopped
+    scan_clk_run = 1'b0;
+    wait (scan_clk == 1'b0);
+    wait_cycles(2);
+    test_hold = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    test_mode = 1'b1;
+    $display("PROGRESS %0.3f ns: test_mode and scan_en high, scan_clk stopped", $realtime);
+    expect_quiet(10, "in shift mode with scan_clk stopped");
+
+    // Present work to both domains
+    disp_ready = 1'b1;
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_awaddr = ADDR_SCRATCH;
+    s_axi_wdata = 32'h5CA9_0001;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    expect_quiet(10, "with requests waiting and every clock stopped");
+
+    // Capture to clk, to axi_clk, and to clk again
+    capture_round(1'b0, 0, words);
+    capture_round(1'b1, 2, words);
+    capture_round(1'b0, 2, words);
+
+    // Return to functional mode
+    // Lower both resets first: test mode bypasses the synchronizers, so the logic takes them at once.
+    disp_ready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    bin_queue.delete();
+    record_bypass(1'b0);
+    disp_hold = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(8);
+    scan_en = 1'b0;
+    capture_sel = 1'b0;
+    test_hold = 1'b0;
+    scan_clk_run = 1'b1;
+    wait_cycles(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    $display("PROGRESS %0.3f ns: functional mode, both resets released", $realtime);
+
+    // Check the registers and traffic after the return
+    wait_cycles(12);
+    expect_reg(ADDR_SCRATCH, 32'h0, "SCRATCH after the test modes");
+    expect_reg(ADDR_CTRL, 32'h0, "CTRL after the test modes");
+    for (int b = 0; b < 4; b++) random_bin(random_size() % 60, 14'hC20 + b);
+    wait_drain();
   endtask
 
   task automatic run_bin_sizes();
@@ -1551,6 +2261,7 @@ module tb;
       if (data != old_value) fail($sformatf("read beside a write returned %08h, expected the old %08h", data, old_value));
       expect_reg(ADDR_SCRATCH, 32'h600D_0000 + round, "SCRATCH after a write beside a read");
     end
+    axi_overlap();
 
     // Change cull_bypass between bins of traffic
     axi_ready_stall_percent = 30;
@@ -1749,7 +2460,7 @@ module tb;
       "depth_states": run_depth_states();
       "disp_stall": run_disp_stall();
       "resets": run_resets();
-      "back_to_back": run_back_to_back();
+      "test_modes": run_test_modes();
       "bin_sizes": run_bin_sizes();
       "axi": run_axi();
       "random": run_random();

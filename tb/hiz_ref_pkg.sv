@@ -94,6 +94,24 @@ package hiz_ref_pkg;
     return $signed(shifted) >>> (32 - width);
   endfunction
 
+  // Clamped plane depth at a position in 1/16 pixel
+  function automatic int unsigned plane_depth(logic [303:0] rec, int x, int y);
+    int z = sext(32'(rec[197:180]), 18) * x + sext(32'(rec[215:198]), 18) * y + sext(32'(rec[245:216]), 30);
+    return (z < 0) ? 0 : (z > int'(Z_FAR)) ? Z_FAR : int'(z);
+  endfunction
+
+  // Farthest sample depth of a cell, which a full-coverage write leaves as its bound
+  function automatic int unsigned cell_depth_max(logic [303:0] rec, int cx, int cy);
+    int sx[4] = '{6, 14, 2, 10};
+    int sy[4] = '{2, 6, 10, 14};
+    int unsigned top = 0;
+    for (int s = 0; s < 64; s++) begin
+      int unsigned depth = plane_depth(rec, 64 * cx + 16 * ((s / 4) % 4) + sx[s % 4], 64 * cy + 16 * (s / 16) + sy[s % 4]);
+      if (depth > top) top = depth;
+    end
+    return top;
+  endfunction
+
   function automatic int box_cells(logic [303:0] rec);
     int x_min = rec[250:246];
     int x_max = rec[255:251];
