@@ -155,6 +155,35 @@ build/%/equiv/result.txt: build/%/place.v $$($$*_FILE_LIST) $$(call rtl_files,$$
 	$(call run_equivalence,$(realpath $(@D)))
 	mv $(@D)/result.log $@
 
+# Continuous integration: the README's test command
+CI_JOBS ?= 4
+.PHONY: ci ci-model ci-signoff ci-flow signoff
+
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j2 --output-sync=target ci-signoff ci-flow
+
+ci-model:
+	@echo "== Reference model tests"
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-signoff:
+	@echo "== Sign-off of the sources, bench and mutants"
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff-$$level; \
+	done
+
+ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
+	@echo "== Flow results against the pending list"
+	$(PYTHON) scripts/flow_gate.py $(LEVELS)
+	$(MAKE) check-floorplan early equiv
+
+# Every level from a clean checkout to GDS, then the whole sign-off
+signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(CI_JOBS); \
+	done
+
 include flow/dft.mk
 include flow/backend.mk
 

@@ -32,8 +32,8 @@ no.   severity  failing case                                     fix            
                 credit loop gives two records in six cycles,     slots.
                 so one-cell primitives run at a third of the
                 rate.
-5     high      A scan clock mux on free-running clocks cuts     A capture clock controller on each functional   gate-level shift and capture
-                runt pulses, and a 10 ns capture window lets     root gives exactly two pulses after a           simulation (not yet built)
+5     high      A scan clock mux on free-running clocks cuts     A capture clock controller on each functional   bench ``test_modes``, gate-level
+                runt pulses, and a 10 ns capture window lets     root gives exactly two pulses after a           capture simulation (capture_sim.py)
                 14 or 15 ``clk`` edges through.                  synchronized fall of ``scan_en``. The root
                                                                  mux switches only while both inputs are quiet.
 6     medium    A two-stage synchronous reset lets the ports     Reset synchronizers in each domain. Every       bench ``resets``
@@ -46,7 +46,7 @@ no.   severity  failing case                                     fix            
 8     medium    The tile outline set from synthesized area       The outline is set for 68% of the routed        tile placement run in runs/ and the
                 gives 86 to 99% utilization once the fixes,      design, confirmed by placement.                 floorplan check
                 scan and repair are in.
-9     medium    A bank read as soon as a record is written       A bank is read only after its bin has been      bench ``back_to_back``
+9     medium    A bank read as soon as a record is written       A bank is read only after its bin has been      bench ``bin_boundary``
                 sees a write and a read in one cycle on a        loaded completely.
                 single-port SRAM.
 10    low       A fixed 266 ps top share of the insertion        The top's share is 646 ps less the tile's       trial clock tree at both levels (not
@@ -67,12 +67,12 @@ no.   severity  failing case                                     fix            
                 zmax 0x400000 leaves zmax too low, so a LESS     like GREATER, GEQUAL and ALWAYS.                ``notequal_raise``
                 primitive at 0x800000 that is visible is
                 culled.
-13    high      ``scan_en`` may take 10 ns to reach its last     The controller counts 16 ``clk`` cycles (8 of   gate-level capture simulation with a
-                pin, but the capture pulses follow its           ``axi_clk``) after the synchronized fall        late ``scan_en`` (not yet built)
+13    high      ``scan_en`` may take 10 ns to reach its last     The controller counts 16 ``clk`` cycles (8 of   bench ``test_modes``, gate-level
+                pin, but the capture pulses follow its           ``axi_clk``) after the synchronized fall        capture simulation (capture_sim.py)
                 synchronized fall within about 3 ns, so some     before it opens the gate.
                 flops still shift on launch and capture.
-14    high      A two-pulse ``clk`` window holds one             ``capture_sel`` gives the pair of pulses to     gate-level capture simulation at both
-                ``axi_clk`` edge that falls on either pulse,     ``clk`` or to ``axi_clk``, and the other        ``clk`` phases (not yet built)
+14    high      A two-pulse ``clk`` window holds one             ``capture_sel`` gives the pair of pulses to     bench ``test_modes``, gate-level
+                ``axi_clk`` edge that falls on either pulse,     ``clk`` or to ``axi_clk``, and the other        capture simulation at both phases
                 so a good die gives different responses.         clock stays off. Paths between the two clocks
                                                                  are not tested at speed.
 15    medium    An asynchronously asserted reset changes         Assertion and release both pass through the     bench ``resets``

@@ -103,16 +103,16 @@ synchronous crossing, so a read returns their value at most two ``clk`` cycles o
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=========================================================  ====================================================
-requests                                                   outcome
-=========================================================  ====================================================
-AXI write and read of one register taken on one edge      the read returns the value before the write
-``COUNT_CLEAR`` and a counted event on one ``clk`` edge     the clear wins; the event is not counted
-``STATUS.overflow`` W1C and a new overflow on one edge      the bit stays set
-``CTRL.cull_bypass`` written while a bin is dispatched     the bin in dispatch keeps the value it started with
-Binner word and the last dispatch word of the bank's bin    ordered by the bank rotation; no conflict reaches an
-                                                            SRAM, since a bank is read only after it is loaded
-=========================================================  ====================================================
+==============================================================  ======================================================
+requests                                                        outcome
+==============================================================  ======================================================
+AXI write and read of one register taken on one edge            the read returns the value before the write
+``COUNT_CLEAR`` and a counted event on one ``clk`` edge         the clear wins, and the event is not counted
+``STATUS.overflow`` W1C and a new overflow on one edge          the bit stays set
+``CTRL.cull_bypass`` written while a bin is dispatched          the bin in dispatch keeps the value it started with
+Binner word and the last dispatch word of the bank's bin        ordered by the bank rotation. No conflict reaches an
+                                                                SRAM, since a bank is read only after it is loaded
+==============================================================  ======================================================
 
 Resets
 ------
@@ -134,6 +134,9 @@ event                    what the ports show
 ``axi_rst_n`` high       Two ``axi_clk`` edges after ``axi_rst_n`` rises the ready outputs rise, and a request on
 again                    the next edge is taken.
 =======================  =========================================================================================
+
+A reset input must stay low for at least two rising edges of its domain's clock. A shorter pulse may be seen by the
+synchronizer at one edge only, which resets the core and the tiles' registered reset in different cycles.
 
 No port accepts or offers a transfer while the logic behind it is in reset. The reset outputs change only on a clock
 edge of their own domain.

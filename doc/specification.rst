@@ -48,31 +48,31 @@ The primitive record
 A record is 304 bits. Signed fields are two's complement. Reserved bits are ignored by the block and are not stored
 beyond the primitive buffer.
 
-=========  =============  ======  ============================================================
-bits       field          type    meaning
-=========  =============  ======  ============================================================
-15:0       ``e0_a``       s16     edge 0 x coefficient
-31:16      ``e0_b``       s16     edge 0 y coefficient
-59:32      ``e0_c``       s28     edge 0 constant
-75:60      ``e1_a``       s16     edge 1 x coefficient
-91:76      ``e1_b``       s16     edge 1 y coefficient
-119:92     ``e1_c``       s28     edge 1 constant
-135:120    ``e2_a``       s16     edge 2 x coefficient
-151:136    ``e2_b``       s16     edge 2 y coefficient
-179:152    ``e2_c``       s28     edge 2 constant
-197:180    ``z_a``        s18     depth x coefficient
-215:198    ``z_b``        s18     depth y coefficient
-245:216    ``z_c``        s30     depth constant
-250:246    ``x_min``      u5      first cell column of the bounding box
-255:251    ``x_max``      u5      last cell column
-259:256    ``y_min``      u4      first cell row
-263:260    ``y_max``      u4      last cell row
-266:264    ``depth_func`` u3      compare function (table below)
-267        ``depth_test`` u1      depth test enabled
-268        ``depth_write`` u1     depth write enabled
-269        ``may_discard`` u1     the pixel shader may discard samples
+=========  =================  ======  ============================================================
+bits       field              type    meaning
+=========  =================  ======  ============================================================
+15:0       ``e0_a``           s16     edge 0 x coefficient
+31:16      ``e0_b``           s16     edge 0 y coefficient
+59:32      ``e0_c``           s28     edge 0 constant
+75:60      ``e1_a``           s16     edge 1 x coefficient
+91:76      ``e1_b``           s16     edge 1 y coefficient
+119:92     ``e1_c``           s28     edge 1 constant
+135:120    ``e2_a``           s16     edge 2 x coefficient
+151:136    ``e2_b``           s16     edge 2 y coefficient
+179:152    ``e2_c``           s28     edge 2 constant
+197:180    ``z_a``            s18     depth x coefficient
+215:198    ``z_b``            s18     depth y coefficient
+245:216    ``z_c``            s30     depth constant
+250:246    ``x_min``          u5      first cell column of the bounding box
+255:251    ``x_max``          u5      last cell column
+259:256    ``y_min``          u4      first cell row
+263:260    ``y_max``          u4      last cell row
+266:264    ``depth_func``     u3      compare function (table below)
+267        ``depth_test``     u1      depth test enabled
+268        ``depth_write``    u1      depth write enabled
+269        ``may_discard``    u1      the pixel shader may discard samples
 303:270    reserved
-=========  =============  ======  ============================================================
+=========  =================  ======  ============================================================
 
 Coverage
 ~~~~~~~~

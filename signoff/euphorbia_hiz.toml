@@ -50,3 +50,16 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The capture clock controllers run on the raw functional clocks during shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 1.428
+uncertainty_ns = [0.008, 0.021]

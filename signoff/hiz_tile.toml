@@ -36,3 +36,29 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Static and structural exceptions
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tied to a constant for each place at the top, so it never changes while the clock runs"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain leaves a clock-tree branch"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[27*]", "rec_data[28*]", "rec_data[29*]", "rec_data[30*]"]
+reason = "record bits 303:270 are reserved and ignored by the block"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[32]", "rec_data[92]", "rec_data[152]"]
+reason = "bit 0 of each edge constant never decides coverage, because every sample coordinate is even, so synthesis drops it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile needs no test-mode logic of its own; the top's clock controllers and reset bypass use it"

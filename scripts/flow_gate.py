@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# Flow results against the pending list
+
+import argparse
+import pathlib
+import re
+import sys
+
+FINAL = re.compile(r"^Final (\S+) (\S+): setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, "
+                   r"hold WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$")
+PLACED = re.compile(r"^(\S+) place (\S+) slow: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$")
+COUNTS = {
+    "router_violations": re.compile(r"^Router violations: (\d+)$"),
+    "antenna_violations": re.compile(r"^Antenna violations: (\d+)$"),
+    "unrouted_nets": re.compile(r"^Unrouted nets: (\d+)$"),
+}
+
+
+def read_pending(path):
+    keys = set()
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def routed_results(level, log):
+    results = []
+    seen = set()
+    for line in log.read_text().splitlines():
+        match = FINAL.match(line.strip())
+        if match:
+            corner = match.group(2)
+            results.append((f"flow/{level}/setup/{corner}", float(match.group(3))))
+            results.append((f"flow/{level}/hold/{corner}", float(match.group(5))))
+            seen.add("timing")
+        for name, pattern in COUNTS.items():
+            match = pattern.match(line.strip())
+            if match:
+                results.append((f"flow/{level}/{name}", -float(match.group(1))))
+                seen.add(name)
+    missing = {"timing", *COUNTS} - seen
+    if missing:
+        raise ValueError(f"{log} has no line for {', '.join(sorted(missing))}")
+    return results
+
+
+def placed_results(level, report):
+    results = []
+    for line in report.read_text().splitlines():
+        match = PLACED.match(line.strip())
+        if not match:
+            raise ValueError(f"{report}: unparsed line '{line}'")
+        results.append((f"flow/{level}/place_setup/{match.group(2)}", float(match.group(3))))
+    if not results:
+        raise ValueError(f"{report} is empty")
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", choices=["place", "final"], default="final")
+    parser.add_argument("levels", nargs="+")
+    args = parser.parse_args()
+
+    pending = read_pending(pathlib.Path(args.pending))
+    failures = 0
+    for level in args.levels:
+        # Read the furthest stage that the run asks for
+        if args.stage == "final":
+            source = pathlib.Path(args.build, level, "logs", "finish.log")
+            reader = routed_results
+        else:
+            source = pathlib.Path(args.build, level, "place_timing.txt")
+            reader = placed_results
+        if not source.exists():
+            print(f"FAIL {level}: {source} is missing")
+            failures += 1
+            continue
+        try:
+            results = reader(level, source)
+        except ValueError as error:
+            print(f"FAIL {level}: {error}")
+            failures += 1
+            continue
+
+        # Judge each figure, where a negative one must be pending
+        for key, value in results:
+            if value >= 0:
+                print(f"pass {key}: {value:g}")
+            elif key in pending:
+                print(f"open {key}: {value:g} (pending)")
+            else:
+                print(f"FAIL {key}: {value:g} is not pending")
+                failures += 1
+
+    passed = "no" if failures else "all"
+    print(f"flow gate: {passed} figures within limits or pending, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
