@@ -105,9 +105,20 @@ module broadcast (
     end
   end
 
+  // Arm the checks at the first reset
+  // The flag starts at 0 in simulation and loads nothing else, so synthesis removes it. It keeps the checks quiet
+  // while a netlist that starts from a random state has not yet been reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the credit counters
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int t = 0; t < 8; t++) begin
         assert (credit_count[t] <= 4'd8)
           else $error("tile %0d returned more credits than it was given", t);

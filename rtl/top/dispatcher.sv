@@ -261,9 +261,20 @@ module dispatcher (
     end
   end
 
+  // Arm the checks at the first reset
+  // The flag starts at 0 in simulation and loads nothing else, so synthesis removes it. It keeps the checks quiet
+  // while a netlist that starts from a random state has not yet been reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the output queue bound
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(queue_keep && !queue_take && (queue_count == 2'd3)))
         else $error("dispatch queue overflow");
     end

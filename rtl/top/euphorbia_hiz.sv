@@ -507,9 +507,20 @@ module euphorbia_hiz (
     .busy           (ingress_busy || collect_busy || dispatch_busy)
   );
 
+  // Arm the checks at the first reset
+  // The flag starts at 0 in simulation and loads nothing else, so synthesis removes it. It keeps the checks quiet
+  // while a netlist that starts from a random state has not yet been reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_root) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no SRAM bank is read and written at once
   always_ff @(posedge clk_root) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       assert ((record_write_enable & record_read_enable) == 2'b00)
         else $error("record bank read and written in one cycle");
       assert ((mask_write_enable & mask_read_enable) == 2'b00)

@@ -306,9 +306,20 @@ module result_collect (
     end
   end
 
+  // Arm the checks at the first reset
+  // The flag starts at 0 in simulation and loads nothing else, so synthesis removes it. It keeps the checks quiet
+  // while a netlist that starts from a random state has not yet been reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check every result against its slot
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int t = 0; t < 8; t++) begin
         if (result_valid[t]) begin
           assert ((slot_index[tile_pointer[t]] == result_index[t])
