@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_DIR:-build/bench}
 design_list=${DESIGN_LIST:-rtl/euphorbia_hiz_sim.f}
 period_ns=${PERIOD_NS:-0.714}
 cell_dir=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}

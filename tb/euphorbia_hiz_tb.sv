@@ -1017,8 +1017,35 @@ module tb;
     return (value < 0) ? -value : value;
   endfunction
 
-  // Triangle around one sample, too small to hold another; its first side runs through the sample. Each edge is
-  // scaled by a random factor, which moves the high bits of every offset and keeps the covered region.
+  // Edges of a triangle whose corners are given as unit times their position. Each edge is scaled by a random factor,
+  // which moves the high bits of every offset and keeps the covered region.
+  function automatic logic [303:0] triangle_edges(logic [303:0] rec, int vx[3], int vy[3], int unit, int tight,
+                                                   int shift);
+    for (int side = 0; side < 3; side++) begin
+      int i = side;
+      int j = (side + 1) % 3;
+      int k = (side + 2) % 3;
+      int a = vy[i] - vy[j];
+      int b = vx[j] - vx[i];
+      int c = vx[i] * vy[j] - vx[j] * vy[i];
+      int limit;
+      int scale;
+      if (a * vx[k] + b * vy[k] + c < 0) begin
+        a = -a;
+        b = -b;
+        c = -c;
+      end
+      a = a * unit;
+      b = b * unit;
+      limit = 32767 / ((magnitude(a) > magnitude(b)) ? magnitude(a) : magnitude(b));
+      if (c != 0 && 134217000 / magnitude(c) < limit) limit = 134217000 / magnitude(c);
+      scale = stimulus.range(1, limit);
+      rec = rec_edge(rec, (tight + side) % 3, a * scale, b * scale, c * scale - ((side == 0) ? shift : 0));
+    end
+    return rec;
+  endfunction
+
+  // Triangle around one sample, too small to hold another; its first side runs through the sample
   function automatic logic [303:0] sample_record(int cx, int cy, int s, int tight, int shift);
     int x = 64 * cx + model.sample_x[s];
     int y = 64 * cy + model.sample_y[s];
@@ -1038,26 +1065,7 @@ module tb;
     end while (dx * ny == dy * nx);
     vx = '{x - dx, x + dx, x + nx};
     vy = '{y - dy, y + dy, y + ny};
-
-    for (int side = 0; side < 3; side++) begin
-      int i = side;
-      int j = (side + 1) % 3;
-      int k = (side + 2) % 3;
-      int a = vy[i] - vy[j];
-      int b = vx[j] - vx[i];
-      int c = vx[i] * vy[j] - vx[j] * vy[i];
-      int limit;
-      int scale;
-      if (a * vx[k] + b * vy[k] + c < 0) begin
-        a = -a;
-        b = -b;
-        c = -c;
-      end
-      limit = 32767 / ((magnitude(a) > magnitude(b)) ? magnitude(a) : magnitude(b));
-      if (c != 0 && 134217000 / magnitude(c) < limit) limit = 134217000 / magnitude(c);
-      scale = stimulus.range(1, limit);
-      rec = rec_edge(rec, (tight + side) % 3, a * scale, b * scale, c * scale - ((side == 0) ? shift : 0));
-    end
+    rec = triangle_edges(rec, vx, vy, 1, tight, shift);
     return rec_box(rec, cx, cx, cy, cy);
   endfunction
 
@@ -1068,6 +1076,117 @@ module tb;
     logic [303:0] rec = sample_record(cx, cy, s, stimulus.below(3), 0);
     rec = rec_plane(rec, z_a, z_b, depth - z_a * (64 * cx + model.sample_x[s]) - z_b * (64 * cy + model.sample_y[s]));
     return rec_state(rec, func, 1'b1, stimulus.chance(50), stimulus.chance(30));
+  endfunction
+
+  // Triangle over the chosen samples of one pixel and no other sample
+  // Two samples get a thin triangle along their segment and four a wide one on a side of their square; three get
+  // their own triangle grown from its centre by a quarter to three quarters.
+  function automatic logic [303:0] pixel_record(int cx, int cy, int p, logic [3:0] chosen);
+    int ring[4] = '{0, 1, 3, 2};
+    int x[4];
+    int y[4];
+    int picked[$];
+    int vx[3];
+    int vy[3];
+    int unit;
+    logic [303:0] rec = '0;
+
+    for (int j = 0; j < 4; j++) begin
+      x[j] = 64 * cx + 16 * (p % 4) + model.sample_x[j];
+      y[j] = 64 * cy + 16 * (p / 4) + model.sample_y[j];
+      if (chosen[j]) picked.push_back(j);
+    end
+
+    if (picked.size() == 3) begin
+      int grow = stimulus.range(1, 3);
+      int sum_x = x[picked[0]] + x[picked[1]] + x[picked[2]];
+      int sum_y = y[picked[0]] + y[picked[1]] + y[picked[2]];
+      unit = 12;
+      for (int i = 0; i < 3; i++) begin
+        vx[i] = 12 * x[picked[i]] + grow * (3 * x[picked[i]] - sum_x);
+        vy[i] = 12 * y[picked[i]] + grow * (3 * y[picked[i]] - sum_y);
+      end
+    end else begin
+      int first;
+      int second;
+      int reach;
+      int height;
+      int ux;
+      int uy;
+      int nx;
+      int ny;
+      if (picked.size() == 2) begin
+        first = picked[0];
+        second = picked[1];
+        reach = stimulus.range(4, 6);
+        height = stimulus.range(1, 3);
+      end else begin
+        int side = stimulus.below(4);
+        first = ring[side];
+        second = ring[(side + 1) % 4];
+        reach = 6;
+        height = stimulus.range(14, 17);
+      end
+      ux = x[second] - x[first];
+      uy = y[second] - y[first];
+      nx = -uy;
+      ny = ux;
+
+      // Point the apex into the square for four samples, to either side for two
+      if (picked.size() == 4 ? (nx * (x[0] + x[3] - 2 * x[first]) + ny * (y[0] + y[3] - 2 * y[first]) < 0) :
+          stimulus.chance(50)) begin
+        nx = -nx;
+        ny = -ny;
+      end
+      unit = 8;
+      vx = '{8 * x[first] - reach * ux - nx, 8 * x[second] + reach * ux - nx, 4 * (x[first] + x[second]) + height * nx};
+      vy = '{8 * y[first] - reach * uy - ny, 8 * y[second] + reach * uy - ny, 4 * (y[first] + y[second]) + height * ny};
+    end
+
+    rec = triangle_edges(rec, vx, vy, unit, stimulus.below(3), 0);
+    rec = rec_box(rec, cx, cx, cy, cy);
+    if (cell_coverage(rec, cx, cy) != 64'(chosen) << (4 * p))
+      fail($sformatf("stimulus: pixel %0d samples %4b in cell (%0d, %0d) covered as %016h", p, chosen, cx, cy,
+                     cell_coverage(rec, cx, cy)));
+    return rec;
+  endfunction
+
+  // Depth slope in one of eight directions, each of which gives its own order of the four sample depths of a pixel.
+  // The directions sit halfway between the lines on which two samples tie, and the random turn stays within 14
+  // degrees of them.
+  function automatic void pixel_slope(int direction, output int z_a, output int z_b);
+    int axis_x[8] = '{14, 13, -1, -15, -14, -13, 1, 15};
+    int axis_y[8] = '{1, 15, 14, 13, -1, -15, -14, -13};
+    int length = stimulus.range(10, 2000);
+    int turn = stimulus.range(-length / 4, length / 4);
+    z_a = length * axis_x[direction] - turn * axis_y[direction];
+    z_b = length * axis_y[direction] + turn * axis_x[direction];
+  endfunction
+
+  // LESS probe on chosen samples of a pixel, whose nearest depth lies below the bound and the next one at or above it
+  function automatic logic [303:0] pixel_probe(int cx, int cy, int p, logic [3:0] chosen, int direction, int bound);
+    int z_a;
+    int z_b;
+    int nearest = 32'h7FFF_FFFF;
+    int second = 32'h7FFF_FFFF;
+    logic [303:0] rec = pixel_record(cx, cy, p, chosen);
+
+    // Find the two nearest covered depths without the constant
+    pixel_slope(direction, z_a, z_b);
+    for (int j = 0; j < 4; j++) begin
+      if (chosen[j]) begin
+        int depth = z_a * (64 * cx + 16 * (p % 4) + model.sample_x[j]) +
+                    z_b * (64 * cy + 16 * (p / 4) + model.sample_y[j]);
+        if (depth < nearest) begin
+          second = nearest;
+          nearest = depth;
+        end else if (depth < second) second = depth;
+      end
+    end
+
+    // Put the bound halfway between them
+    rec = rec_plane(rec, z_a, z_b, bound - nearest - (second - nearest + 1) / 2);
+    return rec_state(rec, LESS, 1'b1, stimulus.chance(50), stimulus.chance(30));
   endfunction
 
   // Distance beyond a clamp limit
@@ -1190,6 +1309,35 @@ module tb;
     end
     build_flush();
     $display("PROGRESS depth_states: sample depth sweep of %0d bins queued", build_count);
+    wait_drain();
+  endtask
+
+  // Pixel depth sweep
+  // A probe survives only if the nearest covered sample of its pixel is picked, since every other covered sample lies
+  // at or above the bound. Eight slope directions give every pair of samples both orders.
+  task automatic pixel_sweep();
+    wait_drain();
+    build_start(14'hD00);
+    for (int p = 0; p < 16; p++) begin
+      for (int t = 0; t < 8; t++) begin
+        int target = build_cell(t, 89);
+        int cx = target % 32;
+        int cy = target / 32;
+        int bound = stimulus.range(32'h100000, 32'hF00000);
+
+        // Seed the bound, then probe every set of two or more samples
+        build_add(cell_record(cx, cy, bound, LESS, 1'b1, 1'b1, 1'b0), 1, "seed of a pixel probe");
+        for (int chosen = 3; chosen < 16; chosen++) begin
+          if ($countones(chosen) < 2) continue;
+          for (int direction = 0; direction < 8; direction++)
+            build_add(pixel_probe(cx, cy, p, 4'(chosen), direction, bound), 1,
+                      $sformatf("tile %0d pixel %0d samples %4b slope %0d LESS across a bound of %06h", t, p, 4'(chosen),
+                                direction, bound));
+        end
+      end
+    end
+    build_flush();
+    $display("PROGRESS depth_states: pixel sweep of %0d bins queued", build_count);
     wait_drain();
   endtask
 
@@ -1881,6 +2029,7 @@ module tb;
     wait_drain();
     disp_stall_percent = 5;
     sample_depth_sweep();
+    pixel_sweep();
     clamp_sweep();
     store_sweep();
     check_expectations();

@@ -112,6 +112,23 @@ package hiz_ref_pkg;
     return top;
   endfunction
 
+  // Covered samples of one cell
+  function automatic logic [63:0] cell_coverage(logic [303:0] rec, int cx, int cy);
+    int sx[4] = '{6, 14, 2, 10};
+    int sy[4] = '{2, 6, 10, 14};
+    logic [63:0] covered = '1;
+    for (int s = 0; s < 64; s++) begin
+      int x = 64 * cx + 16 * ((s / 4) % 4) + sx[s % 4];
+      int y = 64 * cy + 16 * (s / 16) + sy[s % 4];
+      for (int i = 0; i < 3; i++) begin
+        int e = sext(32'(rec[60 * i +: 16]), 16) * x + sext(32'(rec[60 * i + 16 +: 16]), 16) * y +
+                sext(32'(rec[60 * i + 32 +: 28]), 28);
+        if (e < 0) covered[s] = 1'b0;
+      end
+    end
+    return covered;
+  endfunction
+
   function automatic int box_cells(logic [303:0] rec);
     int x_min = rec[250:246];
     int x_max = rec[255:251];
