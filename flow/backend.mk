@@ -1,4 +1,6 @@
-# Back-end stages: clock tree, routing, finish, stream-out, views and reports
+# Back-end stages
+
+include tools/backend.mk
 
 OPENROAD ?= openroad
 CTS_FROM ?= stitch
@@ -31,11 +33,11 @@ build/%/groute.odb: build/%/groute.sum
 
 # Detailed routing
 build/%/route.sum: build/%/groute.odb FORCE
-	$(call content_sum,$< $(BACKEND_COMMON) flow/route.tcl)
+	$(call content_sum,$< $(BACKEND_COMMON) flow/route.tcl tools/backend.mk)
 
 build/%/route.odb: build/%/route.sum
 	@echo "== Detailed routing of $*"
-	$(call run_layout,$*,flow/route.tcl,build/$*/logs/route.log,STEP=detailed)
+	$(call run_layout,$*,flow/route.tcl,build/$*/logs/route.log,STEP=detailed ROUTED_REPAIR="$(ROUTED_REPAIR)")
 
 # Fill, final checks and extraction
 build/%/final.sum: build/%/route.odb FORCE

@@ -77,11 +77,12 @@ foreach inst [$block getInsts] {
         [expr {$shift / double([$block getDbUnitsPerMicron])}] [$layer getName] $moved]
 }
 
-# Estimate clock wires on M5, where the tree is routed
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the layer where most of the tree is routed
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Follow a clock net through buffers and inverters to the nets that reach sinks
+# Follow a clock net through buffers and inverters to the nets that reach registers or macros
+# A block clock pin counts as neither, since it sits higher up the tree than the registers.
 proc leaf_nets {net} {
     set leaves {}
     set sinks 0
@@ -93,7 +94,7 @@ proc leaf_nets {net} {
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend leaves {*}[leaf_nets [$output getNet]]
             }
-        } else {
+        } elseif {[$master getName] ni $::block_masters} {
             incr sinks
         }
     }
@@ -156,7 +157,7 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# Move the clock controllers named for it to the middle of the block clock pins
+# Move the listed clock controllers to the middle of the block clock pins
 # The tree of the blocks starts at the controller's root mux, so from there it reaches every block
 # in about the same time.
 set block_pins [lmap inst [$block getInsts] {
@@ -251,29 +252,35 @@ foreach pair $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# Mean latency of the rising-edge registers of a clock
-proc mean_latency {clock} {
-    set times [lmap pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        get_property $pin arrival_max_rise
-    }]
+# Mean latency of a list of clock pins
+proc mean_arrival {pins} {
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Delay the port of each clock listed with another until its registers meet that clock's mean
+# Rising-edge register clock pins of a clock
+proc register_pins {clock} {
+    return [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+}
+
+# Delay the root of each clock listed with another until its registers meet that clock's mean
 # The two clocks are synchronous and exchange data, but each gets a tree of its own, balanced only
-# within itself.
+# within itself. The delay goes behind the root mux, so that the shift clock, which enters both
+# trees there, takes it too. The target is offset by what the estimates misread against the routed
+# wires, which differs between a wide tree and a short chain of buffers.
 foreach {late reference} $clock_balance {
-    set target [mean_latency $reference]
-    set port_net [get_nets -of_objects [get_ports $late]]
+    set target [expr {[mean_arrival [register_pins $reference]] + $clock_balance_offset}]
+    set root_net [get_nets -of_objects [get_pins -of_objects [get_cells [dict get $clock_roots $late]] -filter "direction == output"]]
     set added 0
-    while {[mean_latency $late] < $target - $clock_balance_step && $added < 40} {
-        insert_buffer -buffer_cell $clock_balance_cell -net $port_net -buffer_name ${late}_balance -net_name ${late}_balance
+    while {[mean_arrival [register_pins $late]] < $target - $clock_balance_step && $added < 40} {
+        insert_buffer -buffer_cell $clock_balance_cell -net $root_net -buffer_name ${late}_balance -net_name ${late}_balance
         incr added
         estimate_parasitics -placement
     }
     puts [format "Delayed %s by %d buffers: mean latency %.1f ps against %.1f ps of %s" $late $added \
-        [mean_latency $late] $target $reference]
+        [mean_arrival [register_pins $late]] $target $reference]
 }
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
@@ -286,17 +293,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "After the tree: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
 
-# Repair design rules, setup and hold at both corners
+# Repair design rules and setup at both corners
+# Hold is repaired on the global routes instead, since the estimates here pad it far past need and the
+# padding costs the port paths setup.
 puts "Repairing timing after the tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Delay the clock of each gate whose enable misses setup
+# Speed up each gate whose enable misses setup, and delay the clock of those that still miss
 # A gate is clocked ahead of its registers by its own tree, so an enable that comes late from a port
-# misses the gate's setup. A buffer ahead of the gate moves the gate and its registers later.
+# misses the gate's setup. A gate of a lower threshold takes its enable some 30 ps later. A buffer
+# ahead of a gate moves the gate and its registers later, at the cost of skew.
+set late_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {$inst in [dict values $controller_gates]} continue
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack < $setup_margin} {
+        puts [format "Speeding up %s, whose enable has %.1f ps of setup slack" [$inst getName] $slack]
+        replace_cell [get_cells [$inst getName]] $clock_gate_fast_cell
+        lappend late_gates $inst
+    }
+}
+estimate_parasitics -placement
+foreach inst $late_gates {
     set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
     if {$slack < $setup_margin} {
         puts [format "Delaying the clock of %s, whose enable has %.1f ps of setup slack" [$inst getName] $slack]
@@ -307,9 +327,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup around the delayed gates, then hold
+# Repair setup around the delayed gates
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -30,6 +30,20 @@ puts "Antenna violations: $antennas"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Count the signal nets of two or more pins that have no wire
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        if {$unrouted < 10} {
+            puts "Unrouted: [$net getName]"
+        }
+        incr unrouted
+    }
+}
+puts "Unrouted nets: $unrouted"
+
 # Save before extraction, which drops the router's patches
 file mkdir $build/final
 write_db $build/final/final.odb
@@ -54,8 +68,11 @@ report_design_area
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $build/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $build/reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_limits.txt
-puts [format "Finish of %s done in %d s: %d router violations, %d antenna violations" $level \
-    [expr {[clock seconds] - $started}] $violations $antennas]
+puts [format "Finish of %s done in %d s: %d router violations, %d antenna violations, %d unrouted nets" $level \
+    [expr {[clock seconds] - $started}] $violations $antennas $unrouted]
 if {$violations > 0} {
     error "$violations router violations are left"
+}
+if {$unrouted > 0} {
+    error "$unrouted nets are not routed"
 }

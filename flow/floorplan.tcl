@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $tap_halo -halo_width_y $tap_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 report_design_area
 
 # Save

@@ -1,6 +1,7 @@
 """GDS stream-out of a routed level."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,8 +24,8 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
-    config.macro_resolution_mode = 2
+    # Give the LEF files by absolute path, since the reader takes the others from the DEF's folder
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
@@ -68,6 +69,17 @@ def main():
         sys.exit(f"no layout for {', '.join(unknown)}")
     if missing:
         print(f"Left without layout: {', '.join(missing)}")
+
+    # Check that every block and cell lies within the die, as a wrongly read outline would not
+    die = layout.layer(235, 0)
+    outline = db.DBox()
+    for shape in top.shapes(die).each():
+        outline += shape.dbbox()
+    if outline.empty():
+        sys.exit("the DEF gave no die outline")
+    outside = [inst.cell.name for inst in top.each_inst() if not inst.cell.is_empty() and not inst.dbbox().inside(outline)]
+    if outside:
+        sys.exit(f"{len(outside)} instances lie outside the die, such as {outside[0]}")
 
     # Write the level with its top cell alone at the root
     for cell in list(layout.top_cells()):

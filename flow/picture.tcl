@@ -15,6 +15,6 @@ foreach macro $macro_lefs {
 }
 read_def $build/final/final.def
 
-# Save a small picture of the whole die
+# Save a small picture of the whole die without the supply nets, whose upper straps hide the rest
 puts "Saving the picture of $level"
-save_image -resolution [expr {[lindex [ord::get_die_area] 2] / 800.0}] $build/final/$level.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final/$level.png

@@ -12,6 +12,13 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_design_area
 
+# Buffer every port
+# Both directions are named, so that ports with a given driver or load get a buffer too. The scan
+# ports are tied or unread until the chains are stitched, which buffers them.
+puts "Buffering the ports"
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Repair slew, load and fanout
 puts "Repairing design rules"
 repair_design

@@ -232,6 +232,18 @@ proc isolate {net driver x y} {
     return $net
 }
 
+# Put a buffer beside a port
+set port_buffers {}
+proc port_buffer {port name} {
+    global block buffer_master port_buffers
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+    return $buffer
+}
+
 # Stitch the chains
 # A DLLx1 latch, open while its clock is low, follows the last element of every branch that
 # the chain leaves. It holds the bit for half a shift period, so a later clock on the next
@@ -241,10 +253,24 @@ set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
 set order [open $build/stitch_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Start the chain behind the buffer of its input port
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        [$block findBTerm "scan_in\[$chain\]"] connect $net
+        $port connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    } else {
+        if {[llength $loads] > 0} {
+            error "scan_in\[$chain\] is read by [[[lindex $loads 0] getInst] getName] before stitching"
+        }
+        set buffer [port_buffer $port scan_in_${chain}_buffer]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+        [$buffer findITerm Y] connect $net
     }
     set previous ""
     set driver ""
@@ -301,7 +327,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
-    # Drive the chain output, through its port buffer where the port has one
+    # Drive the chain output through a buffer beside its port
+    # The port's own buffer serves where it has one. Otherwise the tie cell that held the port low
+    # gives way to a new buffer.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     set buffer ""
@@ -312,24 +340,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
-    if {$buffer ne ""} {
-        lassign [$buffer getLocation] x y
-        attach [$buffer findITerm A] [isolate $net $driver $x $y]
-    } else {
-        $port disconnect
-        $port connect $net
-        if {$old ne "NULL" && [llength [$old getITerms]] <= 1} {
-            foreach iterm [$old getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $old
+    if {$buffer eq ""} {
+        if {$old eq "NULL"} {
+            set old [odb::dbNet_create $block "scan_out\[$chain\]"]
+            $port connect $old
         }
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {![string match TIE* [[$inst getMaster] getName]]} {
+                error "scan_out\[$chain\] is driven by [$inst getName]"
+            }
+            odb::dbInst_destroy $inst
+        }
+        set buffer [port_buffer $port scan_out_${chain}_buffer]
+        [$buffer findITerm Y] connect $old
     }
+    lassign [$buffer getLocation] x y
+    attach [$buffer findITerm A] [isolate $net $driver $x $y]
     puts "Chain $chain: $flops flops, $latches lockup latches, [expr {$position - $flops - $latches}] block chains"
     incr lockups $latches
 }
 close $order
-puts "Added $lockups lockup latches and $buffers buffers"
+puts "Added $lockups lockup latches, $buffers buffers and [llength $port_buffers] port buffers"
+
+# Keep the port buffers from later repairs, which may otherwise rebuild them as pairs of inverters
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
 
 # Check that every chain output is driven from its chain
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -5,6 +5,7 @@ source flow/$level/backend.tcl
 set corner $env(CORNER)
 set stage $env(STAGE)
 read_db $build/$stage.odb
+run_hook report
 set ::clock_tree_built 1
 read_sdc constraints/$level/flow.sdc
 set_propagated_clock [all_clocks]

@@ -3,11 +3,11 @@
 set level $env(LEVEL)
 set build build/$level
 set mode $env(MODE)
-set corner $env(CORNER)
 set platform $env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 source flow/$level/settings.tcl
 source flow/$level/backend.tcl
+set corner $env(CORNER)
 
 # Read the cells and the SRAMs, but no view of a hardened block, which comes as its netlist instead
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -40,9 +40,6 @@ foreach master $block_masters {
 }
 read_verilog $build/final/final.v
 link_design -hier $level
-set ::clock_tree_built 1
-read_sdc constraints/$level/$mode.sdc
-set_propagated_clock [all_clocks]
 
 # Read the parasitics of the level and of each block copy
 read_spef $build/final/final.spef
@@ -53,6 +50,13 @@ foreach master $block_masters {
         read_spef -path $name build/$master/final/final.spef
     }
 }
+
+# Read the constraints once the wires are annotated
+# The port budgets count from the mean clock arrival, which the constraints take from the annotated tree, so they
+# must come after the parasitics.
+set ::clock_tree_built 1
+read_sdc constraints/$level/$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Report setup and hold
 set line [format "%s flat %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $level $mode $corner \

@@ -48,9 +48,44 @@ set_output_delay {*}$core -min 0 $dispatch_outputs
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 set_input_delay {*}$axi -max 570 $axi_inputs
-set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 570 $axi_outputs
-set_output_delay {*}$axi -min 0 $axi_outputs
+# In shift these ports count from the mean arrival of the shift clock, which the axi_clk registers
+# may lead or trail by some 40 ps, so the layout keeps 50 ps of hold in hand at them. Their setup has
+# some 200 ps to spare.
+set_input_delay {*}$axi -min -50 $axi_inputs
+set_output_delay {*}$axi -min -50 $axi_outputs
+
+# Capture select
+# capture_sel is set before scan_en falls and held through the capture, and the capture clock
+# controllers read it only at the end of their count, so its paths are only bounded, to two clk
+# periods, and its hold checks have no meaning.
+set_input_delay {*}$core -max 360 [get_ports capture_sel]
+set_input_delay {*}$core -min 0 [get_ports capture_sel]
+set_max_delay 1428 -ignore_clock_latency -from [get_ports capture_sel]
+set_false_path -hold -from [get_ports capture_sel]
+
+# Scan enable
+# Only its hold is timed here, so that the layout pads the short ways to the scan-enable pins near the
+# port, with the same 50 ps in hand as the AXI4-Lite ports. Its setup counts only against the shift
+# period.
+set_input_delay {*}$core -min -50 [get_ports scan_en]
+
+# Scan chains
+# The layout times the chains at clk, with scan_en free, so that it repairs their hold.
+set_input_delay {*}$core -max 360 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 360 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan data is read only in shift, whose clock has a 10 ns period, so setup into SI pins and the tiles'
+# scan inputs, and out to scan_out, is left to the shift mode. The half-cycle paths from the lockup
+# latches would otherwise be held to 357 ps. The SI pins appear once the flops are swapped for scan
+# flops, after synthesis.
+set scan_data [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data]} {
+    set_false_path -setup -to $scan_data
+}
+set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 set_input_delay {*}$core -max 0 [get_ports rst_n]

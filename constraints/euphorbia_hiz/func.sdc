@@ -56,14 +56,27 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 570 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# Test inputs
-# capture_sel is set before a capture and held through it.
+# Capture select
+# capture_sel is set before scan_en falls and held through the capture, and the capture clock
+# controllers read it only at the end of their count, so its paths are only bounded, to two clk
+# periods, and its hold checks have no meaning.
 set_input_delay {*}$core -max 360 [get_ports capture_sel]
 set_input_delay {*}$core -min 0 [get_ports capture_sel]
+set_max_delay 1428 -ignore_clock_latency -from [get_ports capture_sel]
+set_false_path -hold -from [get_ports capture_sel]
+
+# Scan chains
 set_input_delay {*}$core -max 360 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 360 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# SDFHx1 takes D while SE is low, and this mode holds scan_en low by case analysis, so SI is never
+# read here, nor the scan inputs of the tiles, which lead only to SI pins. Setup into them counts only
+# in shift, where the shift clock checks it, and hold is kept.
+set_false_path -setup -to [get_pins -hierarchical */SI]
+set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
+# The tester reads scan_out only in shift, at the shift clock.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 set_input_delay {*}$core -max 0 [get_ports rst_n]

@@ -47,9 +47,11 @@ set_input_delay {*}$shift -max 1000 $scan_inputs
 set_input_delay {*}$shift -min 0 $scan_inputs
 set_output_delay {*}$shift -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0 [get_ports {scan_out[*]}]
-# The capture clock controllers resample scan_en in their own clocks, so its path to the first
-# stage is only bounded, to one clk period, and its hold check has no meaning.
-set_max_delay 714 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_clk_ctrl.scan_en_meta*/D u_axi_clk_ctrl.scan_en_meta*/D}]
+# The capture clock controllers resample scan_en in their own clocks, so its path to their first
+# stage is only bounded, and its hold check has no meaning. The bound is the shift period, within which
+# scan_en reaches every scan-enable pin and which the controllers' count covers, and it counts from the
+# input delay, as the paths to the scan-enable pins do.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_clk_ctrl.scan_en_meta*/D u_axi_clk_ctrl.scan_en_meta*/D}]
 set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_clk_ctrl.scan_en_meta*/D u_axi_clk_ctrl.scan_en_meta*/D}]
 
 # Functional ports
@@ -62,13 +64,20 @@ set_output_delay {*}$shift -max 1000 $functional_outputs
 set_output_delay {*}$shift -min 0 $functional_outputs
 
 # Capture select
+# capture_sel is set before scan_en falls and held through the capture, and the capture clock
+# controllers read it only at the end of their count, so its paths are only bounded, to two clk
+# periods, and its hold checks have no meaning.
 set_input_delay {*}$core -max 360 [get_ports capture_sel]
 set_input_delay {*}$core -min 0 [get_ports capture_sel]
+set_max_delay 1428 -ignore_clock_latency -from [get_ports capture_sel]
+set_false_path -hold -from [get_ports capture_sel]
 
 # Asynchronous resets
-# In test mode the synchronizers are bypassed and the tester drives the resets; they keep the
-# bound of the other modes, two clk periods, without hold checks.
+# In test mode the synchronizers are bypassed, and the tester drives the resets, which hold still while
+# scan_clk runs. They reach registers and, through the bypass, the ready and valid outputs, whose
+# output delays count against the bound too, so they are bounded to the shift period like scan_en,
+# without hold checks.
 set_input_delay {*}$shift -max 0 [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}$shift -min 0 [get_ports {rst_n axi_rst_n}]
-set_max_delay 1428 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

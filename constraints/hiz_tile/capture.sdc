@@ -54,5 +54,8 @@ set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 400 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -max 450 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+# SDFHx1 takes D while SE is low, and this mode holds scan_en low by case analysis, so SI is never read
+# here. Setup into SI counts only in shift, where the shift clock checks it, and hold is kept.
+set_false_path -setup -to [get_pins -hierarchical */SI]

@@ -45,3 +45,13 @@ set_input_delay {*}$outside -min 0 $tile_number
 # only bounded, to two clk periods, and its hold checks have no meaning.
 set_max_delay 1428 -ignore_clock_latency -from $tile_number
 set_false_path -hold -from $tile_number
+
+# Scan chains
+# They keep the budgets of the other ports, so that the layout repairs hold on the paths that start and
+# end at them. scan_en stays free, and the chains are timed at this clock alone.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 450 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

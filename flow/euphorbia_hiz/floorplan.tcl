@@ -77,7 +77,9 @@ foreach sram $records {
 set pair_width [expr {2 * 16.72 + $sram_channel}]
 set row_width [expr {3 * $pair_width + 2 * $pair_gap}]
 set x [on_grid [expr {($die_width - $row_width) / 2}] 0.432]
-set sram_y [on_grid [expr {$spine_low + ($spine_height - 84) / 2}] 0.27]
+# The record SRAMs stand on a 2.16 um grid, the rows' and the M4 tracks' common step, so that their
+# pins lie on tracks.
+set sram_y [on_grid [expr {$spine_low + ($spine_height - 84) / 2}] 2.16]
 
 # Place each pair mirrored about its channel, so that the M4 pins of both face it
 dict for {net pair} $pairs {
@@ -98,7 +100,6 @@ place_macro -macro_name [$east getName] -location [list [on_grid [expr {$mask_x 
 foreach inst [concat $tiles $records $masks] {
     $inst setPlacementStatus FIRM
 }
-set tap_halo $macro_halo
 
 # Put the clock pin where the tree to the tile clock pins is shortest
 # The candidates are the channel mouths on the north and south edges and the spine ends; the one

@@ -1,28 +1,41 @@
 # euphorbia_hiz grid
 
-# Rails and straps of the spine and channels
-# M8 and M9 carry dense straps for the bump array on M9, so that every bump site of the 50 um
-# pitch lands on straps of both nets.
+# Rails
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch_m8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch_m9 -offset 1.0
+
+# Spine and channel straps
+# The spine has no M6 straps, because M6 and M8 both run east to west. M5 reaches M8 through a
+# via stack at every crossing, and a VSS strap on M6 would block each VDD stack it passes over.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.032 -offset [track_offset M5 1.0]
+
+# Bump straps
+# Both nets alternate every 3.2 um on M8 and M9, so that a 16 um bump pad anywhere on the
+# 50 um array covers two or three straps of its own net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
 
 # Vias
-# V6, V7 and V8 cuts get wider pitches than the generator's defaults, which break the kit's via spacing.
+# V5 to V8 cuts get wider pitches than the generator's defaults, which break the kit's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles, joined from M8 to their M7 supply pins
-define_pdn_grid -name tiles -macro -cells hiz_tile -voltage_domains CORE -halo 0
+# The halo ends the spine's M5 straps short of the tile pins, where the router found no way past
+# their ends. The placement halo leaves no cell there.
+define_pdn_grid -name tiles -macro -cells hiz_tile -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
-# SRAMs, joined from M5 to their M4 supply pins
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid srams -layers {M4 M5}
+# Record SRAMs, joined from the spine's M5 straps, which run across them, to their M4 supply pins
+define_pdn_grid -name records -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0
+add_pdn_connect -grid records -layers {M4 M5}
+
+# Mask SRAMs, with denser straps of their own
+# Each draws as much as a record SRAM on a quarter of its area.
+define_pdn_grid -name masks -macro -cells fakeram7_256x32 -voltage_domains CORE -halo 0
+add_pdn_stripe -grid masks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 1.02
+add_pdn_connect -grid masks -layers {M4 M5}
+add_pdn_connect -grid masks -layers {M5 M8} -cut_pitch 0.078

@@ -23,12 +23,6 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set macro_halo 2
 
-# Power grid
-set strap_pitch_m5 10.8
-set strap_pitch_m6 10.8
-set strap_pitch_m8 6.4
-set strap_pitch_m9 6.4
-
 # Placement
 set tap_distance 25
 set place_density 0.60

@@ -1,18 +1,25 @@
 # hiz_tile back-end settings
 
 # Clock tree
-set track_macros {}
 set narrow_pins {clk}
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 30
+set track_macros {}
 set sram_masters {}
+set block_masters {}
 set clock_controllers {}
 set centred_controllers {}
+set clock_roots {}
 set clock_balance {}
+set clock_balance_offset 0
+set shift_balance_offset 0
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
 set clock_gate_fanout 70
+set clock_gate_fast_cell ICGx1_ASAP7_75t_SL
 set clock_gate_delay_cell BUFx4_ASAP7_75t_L
-set block_masters {}
+
+# Clock limits
 set insertion_limit 380
 set skew_limit 60
 

@@ -35,7 +35,6 @@ if {$aspect > $max_aspect_ratio} {
 # Make the die and rows
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-set tap_halo 0
 
 # Put the clock pin in the middle of the spine edge
 set die [$block getDieArea]

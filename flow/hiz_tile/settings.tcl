@@ -12,12 +12,7 @@ set core_margin 0.54
 set pin_edge bottom
 set pin_layers {M3 M5}
 set clock_pin clk
-
-# Power grid
-set strap_pitch_m5 10.8
-set strap_pitch_m6 10.8
-set supply_pin_layer M7
-set strap_pitch_m7 10.8
+set macro_halo 0
 
 # Placement
 set tap_distance 25
