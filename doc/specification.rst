@@ -433,3 +433,117 @@ Throughput
 A 3840 x 2160 frame at 4x MSAA and depth complexity 9 needs 298.6 M sample tests. At 240 Hz they must finish in a
 tenth of the frame, which is 716.6 G tests/s, or 511.86 a cycle at 1.4006 GHz. Eight tiles of 64 samples give 512 a
 cycle when every tile tests a cell every cycle. The dispatcher sends one primitive a cycle.
+
+Power grid
+----------
+
+The block is fed from VDD and VSS bumps on a 50 um array over the whole die. Their current enters the top's M9 and
+M8 straps and goes down to the tiles' M7 supply pins, to the SRAM pins and to the spine's rails. Inside a tile it goes
+on from the M7 pins to the tile's own rails. The drops of the two levels add, so each level is held to its share in
+the Budgets table. Sign-off solves the drop at the slow corner (SS, 0.63 V, 100 C). That corner gives the larger
+share of the supply, because the same activity draws 5% more current than at the typical corner (leakage is 6.7
+times higher) from a supply that is 10% lower.
+
+Bumps
+~~~~~
+
+The bumps are 16 um pads in 9 columns and 6 rows at a 50 um pitch, centred on the die from (37.816, 40.24). VDD sits
+where column and row add up to an even number, so the nets alternate, and every tile lies under four sites, two of
+each net. Sign-off takes each bump as source points every 4 um on the M9 straps of its net under the pad: 345 points
+for the 27 VDD bumps and 330 for the 27 VSS bumps, listed in the power table of signoff/euphorbia_hiz.toml.
+
+Currents
+~~~~~~~~
+
+The virus run gives the power. Each SRAM counts 3 mW on top of the 3.9 mW that its Liberty model states.
+
+=============  ==========  ============  ====================================================
+item           power (mW)  current (mA)  per strap or bump
+=============  ==========  ============  ====================================================
+tile           10.1        16.0          0.42 mA a VDD M7 pin, 0.84 mA an M5, 1.26 mA an M6
+top cells      16.7        26.6
+8 SRAMs        55.3        87.7
+block          152         241           8.9 mA a bump
+=============  ==========  ============  ====================================================
+
+Tile grid
+~~~~~~~~~
+
+=====  ==========  ============  ==========  ========  ===========================================
+layer  width (um)  spacing (um)  pitch (um)  VDD       tracks taken (first grid)
+=====  ==========  ============  ==========  ========  ===========================================
+M1     0.018       rail          0.54        190
+M2     0.018       rail          0.54        190
+M5     0.12        0.072         5.376       19        179 of 2,132, 8.4% (100)
+M6     0.16        0.096         8.064       13        117 of 1,603, 7.3% (133)
+M7     0.544       0.192         2.688       38 pins   none, since the tile routes to M6
+=====  ==========  ============  ==========  ========  ===========================================
+
+The worst drop comes from the hottest 10 um square, which draws 3.6 uW/um2 (5.8 uA/um2) in the virus run, four
+times the tile's mean. Its current passes along a rail to the next M5 tap (a drop that grows with the square of the
+M5 pitch), up the V2 to V4 stack of the tap (20 ohm), along an M5 strap to the next M6 crossing (M5 pitch times the
+square of the M6 pitch), through the V5 cuts of that crossing (M5 pitch times M6 pitch) and along an M6 strap to the
+next M7 pin (M6 pitch times the square of the M7 pitch). In the first grid, with all three pitches at 10.8 um and
+0.288 um M6, the M5 strap term alone was 3.5 mV of the 6.66 mV that sign-off measured.
+
+M7 costs the tile no track, so its pins are packed at 2.688 um and the M6 term becomes negligible (0.1 mV). That
+lets M6 narrow to 0.16 um. M5 at 5.376 um cuts the rail and tap terms from 2.0 to 0.65 mV, and with M6 at 8.064 um
+the M5 strap term falls to 1.0 mV. The two M5 and M6 pitches are whole numbers of tracks (112 on M5 and 126 on M6),
+and every pair stands on tracks, so a pair takes nine. The grid takes 63 more M5 and M6 tracks than the first one and
+halves the drop.
+
+Top grid
+~~~~~~~~
+
+=====  ==========  ============  ==========  =======================================================
+layer  width (um)  spacing (um)  pitch (um)  use
+=====  ==========  ============  ==========  =======================================================
+M1     0.018       rail          0.54        rails of the spine and channels
+M2     0.018       rail          0.54
+M5     0.12        0.072         4.032       spine and channels, across the record SRAMs; 2.688 over
+                                             the mask SRAMs
+M8     1.6         1.6           6.4         both nets every 3.2 um, east to west
+M9     1.6         1.6           6.4         both nets every 3.2 um, north to south
+=====  ==========  ============  ==========  =======================================================
+
+Each bump lands on two or three M9 straps of its net. M8 and M9 together form a mesh of 1.6 ohm a square for each
+net in each direction, so a bump's 9 mA spreads to the middle between bumps through about 0.25 ohm, or 2.2 mV. M8
+meets each tile's M7 pins at every crossing, 16 x 38 joins a net, and sign-off measures 2.7 to 2.8 mV at the tiles.
+
+M5 reaches M8 through a via stack at every crossing. The first top grid joined M6 straps to M8 instead, and since
+both run east to west they met only where they happened to overlap. The spine then fed its rails and SRAM pins from
+far away, and the drop reached 6.0% at the mask SRAMs. M6 is left out of the spine, because a VSS strap on M6 would
+block each VDD stack it passes over. The M5 straps end 2 um short of the tiles, inside the placement halo, because
+straps that ended beside the tile pins left the router no way past their ends. They run across the record SRAMs,
+which keeps the rows between an SRAM and a tile on the same straps. A mask SRAM draws as much as a record SRAM on a
+quarter of its area, so it gets straps of its own at 2.688 um, and it is still the worst place of the top.
+
+Results
+~~~~~~~
+
+Figures are sign-off's at the slow corner and the virus run's power. The top's figure at a tile is the worst drop that
+its map gives at the eight tiles.
+
+==========================  ==========  ==========  ==========  ==========
+drop (% of 0.63 V)          VDD before  VSS before  VDD after   VSS after
+==========================  ==========  ==========  ==========  ==========
+tile                        1.058       1.052       0.502       0.539
+top, worst                  5.993       4.894       1.049       1.149
+top, at a tile              0.829       0.572       0.444       0.427
+tile and top at 1.25 times  2.358       2.030       1.159       1.208
+==========================  ==========  ==========  ==========  ==========
+
+The own check scripts/ir_sum.py reads the sign-off output folders of the tile and the top, scales both to 1.25 times
+virus power, adds the tile's worst drop to the top's drop at the tiles, and fails when that sum or the top's worst
+exceeds 3% on a rail::
+
+    scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz
+
+The maps give the drop of each rail, VDD on the left and VSS on the right, from 0 (dark blue) to 7 mV in the tile and
+20 mV at the top (dark red and above). The tile maps come from the sign-off runs on the first and the present routed
+tile, the top maps from the runs on the first routed top and on the top routed with the present grid.
+
+.. image:: images/tile_ir_before.png
+.. image:: images/tile_ir_after.png
+.. image:: images/top_ir_before.png
+.. image:: images/top_ir_after.png

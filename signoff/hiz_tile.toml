@@ -28,6 +28,7 @@ reason = "scan chains are stitched in the layout after the first global placemen
 workload = "test=virus"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+corner = "SS"
 
 # Tile port budgets: the top's column register and the channel take the rest of the cycle
 [[timing.port]]
