@@ -131,29 +131,90 @@ flow-ci: $(foreach level,$(LEVELS),build/$(level)/place_timing.txt)
 	$(MAKE) check-floorplan early equiv
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(foreach level,$(LEVELS),build/$(level)/place.def)
+check-floorplan: $(foreach level,$(LEVELS),build/$(level)/stitch.def)
 	for level in $(LEVELS); do \
-	  $(PYTHON) scripts/check_floorplan.py --level $$level --def build/$$level/place.def; \
+	  $(PYTHON) scripts/check_floorplan.py --level $$level --def build/$$level/stitch.def --chains build/$$level/stitch_chains.txt; \
 	done
 
+# The floorplan check on bad inputs: a pin on the wrong edge and a lost chain
+check-floorplan-bad: build/hiz_tile/stitch.def
+	! $(PYTHON) scripts/check_floorplan.py --level hiz_tile --def tests/cases/tile_pin_on_north_edge.def
+	grep -v '^7 ' build/hiz_tile/stitch_chains.txt > build/hiz_tile/chains_without_7.txt
+	! $(PYTHON) scripts/check_floorplan.py --level hiz_tile --def build/hiz_tile/stitch.def --chains build/hiz_tile/chains_without_7.txt
+
 # Constraints and taps before routing
-early: $(foreach level,$(LEVELS),build/$(level)/place.def)
+early: $(foreach level,$(LEVELS),build/$(level)/stitch.def)
 	for level in $(LEVELS); do \
-	  signoff run -j $(THREADS) signoff/$$level.toml --early build/$$level/place.def; \
+	  signoff run -j $(THREADS) signoff/$$level.toml --early build/$$level/stitch.def --out build/early/$$level; \
 	done
 
 # Last netlist of the flow against the RTL
-equiv: $(foreach level,$(LEVELS),build/$(level)/equiv/result.txt)
+# Each level is proved in two steps: the RTL against the stitched netlist, the last one before the clock tree,
+# and that netlist against the routed one, register by register. The clock tree copies clock gates, and the search
+# from the RTL finds no relation for the registers behind the copies.
+EQUIV_MIDDLE ?= stitch.v
+EQUIV_NETLIST ?= final/final.v
+EQUIV_RESULTS := $(foreach level,$(LEVELS),build/equiv/$(level)/result.txt)
 
-build/%/equiv/result.txt: build/%/place.v $$($$*_FILE_LIST) $$(call rtl_files,$$*) $(EQUIV_JOB)
+# The RTL ties the scan outputs low, so they come off both sides of the first step. At the top the tiles' scan
+# inputs are tied low in the copy of the netlist, because the tile's own proof shows that it ignores them while
+# scan_en is low.
+SCAN_OUTPUTS := scan_out
+hiz_tile_TIED_PINS :=
+euphorbia_hiz_TIED_PINS := scan_in
+
+# Copy a netlist for the first step: $(1) level, $(2) netlist, $(3) copy
+define copy_netlist
+	perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\);)}{my ($$head, $$ports, $$end) = ($$1, $$2, $$3); \
+	  for my $$port (qw($(SCAN_OUTPUTS))) { $$ports =~ s/\s*\b$$port\b\s*,?// } $$ports =~ s/,\s*$$//; "$$head$$ports$$end"}sme; \
+	  for my $$port (qw($(SCAN_OUTPUTS))) { s{^(\s*)output(\s+\[\d+:\d+\])?\s+$$port;}{$$1wire$$2 $$port;}m } \
+	  for my $$pin (qw($($(1)_TIED_PINS))) { s{(\.$$pin\()([^()]*)(\))}{my ($$open, $$bits, $$close) = ($$1, $$2, $$3); \
+	  $$bits =~ s/[^{},\s]+/1'"'"'b0/g; "$$open$$bits$$close"}ge }' $(2) > $(3)
+	@if grep -Eq '^\s*output\b.*\b($(subst $() ,|,$(SCAN_OUTPUTS)))\b' $(3); then echo "A scan output is still in $(3)"; exit 1; fi
+endef
+
+# Prove one level: $(1) level, $(2) stitched netlist, $(3) last netlist, $(4) run folder, $(5) step on the copies
+define prove_level
+	@rm -rf $(4) && mkdir -p $(4)/rtl/in $(4)/layout/in
+	@echo "Writing the reference of $(1) and the copies of $(2) and $(3)"
+	$(call write_reference,$(1),$(4)/rtl/in/reference.v)
+	$(call copy_netlist,$(1),$(2),$(4)/rtl/in/netlist.v)
+	cp -r build/$(1)/synth/stages $(4)/rtl/in/stages
+	cp $(2) $(4)/layout/in/golden.v
+	cp $(3) $(4)/layout/in/netlist.v
+	$(5)
+	$(call write_job,$(1),$(EQUIV_JOB),$(4)/rtl/job.yaml)
+	$(call write_job,$(1),$(EQUIV_LAYOUT_JOB),$(4)/layout/job.yaml)
+	@echo "Step 1 of 2: the RTL of $(1) against $(2)"
+	$(call run_equivalence,$(4)/rtl,$(1) from the RTL to $(2))
+	@echo "Step 2 of 2: $(2) against $(3)"
+	$(call run_equivalence,$(4)/layout,$(1) from $(2) to $(3))
+endef
+
+equiv: $(EQUIV_RESULTS)
+
+$(EQUIV_RESULTS): build/equiv/%/result.txt: build/%/$(EQUIV_MIDDLE) build/%/$(EQUIV_NETLIST) $$($$*_FILE_LIST) \
+		$$(call rtl_files,$$*) $(EQUIV_JOB) $(EQUIV_LAYOUT_JOB) tools/tools.mk
 	@echo "== Equivalence of $*"
-	@rm -rf $(@D) && mkdir -p $(@D)/in
-	$(call write_reference,$*,$(@D)/in/reference.v)
-	cp $< $(@D)/in/netlist.v
-	cp -r build/$*/synth/stages $(@D)/in/stages
-	$(call write_job,$*,$(@D)/job.yaml)
-	$(call run_equivalence,$(realpath $(@D)))
-	mv $(@D)/result.log $@
+	$(call prove_level,$*,build/$*/$(EQUIV_MIDDLE),build/$*/$(EQUIV_NETLIST),$(@D))
+	cat $(@D)/rtl/run.log $(@D)/layout/run.log > $@
+
+# Faulty input, which must fail: the first BREAK_GATE becomes BREAK_INTO in the copy of LEVEL's stitched netlist
+# (BREAK_STEP=rtl) or last netlist (BREAK_STEP=layout)
+BREAK_GATE ?= AND2x2_ASAP7_75t_R
+BREAK_INTO ?= OR2x2_ASAP7_75t_R
+BREAK_STEP ?= layout
+.PHONY: equiv-broken
+equiv-broken: build/$(LEVEL)/$(EQUIV_MIDDLE) build/$(LEVEL)/$(EQUIV_NETLIST)
+	@echo "== Equivalence of $(LEVEL) with one gate changed before the $(BREAK_STEP) step"
+	$(call prove_level,$(LEVEL),build/$(LEVEL)/$(EQUIV_MIDDLE),build/$(LEVEL)/$(EQUIV_NETLIST),build/equiv/$(LEVEL)_broken,\
+	  $(call break_gate,build/equiv/$(LEVEL)_broken/$(BREAK_STEP)/in/netlist.v))
+
+# Change the function of one gate: $(1) netlist copy
+define break_gate
+	perl -i -pe 'if (!$$done && s/^(\s*)$(BREAK_GATE)(\s+)(\S+)/$$1$(BREAK_INTO)$$2$$3/) { $$done = 1; \
+	  print STDERR "Changed $$3 to $(BREAK_INTO)\n" } END { die "No $(BREAK_GATE) in $(1)\n" unless $$done }' $(1)
+endef
 
 # Continuous integration: the README's test command
 CI_JOBS ?= 4

@@ -12,6 +12,7 @@ ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E":
 TOP_LAYER = {"hiz_tile": "M6", "euphorbia_hiz": "M7"}
 MAX_TILE_CHANNEL = 12.0
 TILE_SPINE_EDGE = "bottom"
+CHAIN_COUNT = {"hiz_tile": 8, "euphorbia_hiz": 16}
 
 
 def read_settings(path):
@@ -119,6 +120,7 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--nonscan")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--chains")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -172,6 +174,27 @@ def main():
     scan = sum(1 for c in design["components"].values() if c["master"].startswith("SDFH"))
     check.judge("scan swap", not plain and not barred and scan > 0,
                 f"{scan} scan flops, {len(plain)} plain flops outside {kept or 'no kept instances'}, {len(barred)} flops without a scan twin")
+
+    # Scan chains
+    if args.chains:
+        chains = {}
+        for line in open(args.chains):
+            words = line.split()
+            if len(words) < 4:
+                raise SystemExit(f"{args.chains}: unparsed line '{line.rstrip()}'")
+            chains.setdefault(int(words[0]), []).append((words[2], words[3].replace("\\", "")))
+        wanted = CHAIN_COUNT[args.level]
+        lengths = {number: sum(1 for kind, name in elements if kind == "flop") for number, elements in chains.items()}
+        check.judge("chain count", sorted(chains) == list(range(wanted)), f"{len(chains)} chains, {wanted} wanted")
+        spread = max(lengths.values()) - min(lengths.values()) if lengths else 0
+        check.judge("chain balance", lengths and spread <= max(8, 0.01 * max(lengths.values())),
+                    f"flops per chain {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)}")
+        on_chains = {name for elements in chains.values() for kind, name in elements if kind == "flop"}
+        placed_scan = {name.replace("\\", "") for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+        missing = sorted(placed_scan - on_chains)
+        check.judge("chain membership", not missing, f"{len(on_chains)} flops on chains, {len(missing)} scan flops on none" + (f": {missing[:3]}" if missing else ""))
+        kept_on = sorted(name for name in on_chains if any(name.startswith(prefix + ".") for prefix in kept))
+        check.judge("chain exclusions", not kept_on, f"{len(kept_on)} synchronizer or clock controller flops on chains" + (f": {kept_on[:3]}" if kept_on else ""))
 
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"}
     if args.level == "hiz_tile":

@@ -38,7 +38,7 @@ def routed_results(level, log):
         for name, pattern in COUNTS.items():
             match = pattern.match(line.strip())
             if match:
-                results.append((f"flow/{level}/{name}", -float(match.group(1))))
+                results.append((f"flow/{level}/{name}", -int(match.group(1))))
                 seen.add(name)
     missing = {"timing", *COUNTS} - seen
     if missing:
@@ -68,6 +68,7 @@ def main():
 
     pending = read_pending(pathlib.Path(args.pending))
     failures = 0
+    judged = 0
     for level in args.levels:
         # Read the furthest stage that the run asks for
         if args.stage == "final":
@@ -79,26 +80,30 @@ def main():
         if not source.exists():
             print(f"FAIL {level}: {source} is missing")
             failures += 1
+            judged += 1
             continue
         try:
             results = reader(level, source)
         except ValueError as error:
             print(f"FAIL {level}: {error}")
             failures += 1
+            judged += 1
             continue
 
         # Judge each figure, where a negative one must be pending
+        # Slack counts down from zero, and a count of faults is taken as its negative
         for key, value in results:
+            judged += 1
+            shown = -value if isinstance(value, int) else value
             if value >= 0:
-                print(f"pass {key}: {value:g}")
+                print(f"pass {key}: {shown:g}")
             elif key in pending:
-                print(f"open {key}: {value:g} (pending)")
+                print(f"open {key}: {shown:g} (pending)")
             else:
-                print(f"FAIL {key}: {value:g} is not pending")
+                print(f"FAIL {key}: {shown:g} is not pending")
                 failures += 1
 
-    passed = "no" if failures else "all"
-    print(f"flow gate: {passed} figures within limits or pending, {failures} failed")
+    print(f"flow gate: {judged - failures} within limits or pending, {failures} failed")
     return 1 if failures else 0
 
 
