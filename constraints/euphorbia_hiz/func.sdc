@@ -73,7 +73,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # SDFHx1 takes D while SE is low, and this mode holds scan_en low by case analysis, so SI is never
 # read here, nor the scan inputs of the tiles, which lead only to SI pins. Setup into them counts only
 # in shift, where the shift clock checks it, and hold is kept.
-set_false_path -setup -to [get_pins -hierarchical */SI]
+# Only paths within one clock are exempt, so the two places where a chain passes between clk and axi_clk
+# keep their timed bound.
+set_false_path -setup -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == SI"]
+set_false_path -setup -from [get_clocks axi_clk] -to [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "lib_pin_name == SI"]
 set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
 # The tester reads scan_out only in shift, at the shift clock.
 set_false_path -setup -to [get_ports {scan_out[*]}]
