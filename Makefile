@@ -239,11 +239,17 @@ ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
 	$(PYTHON) scripts/flow_gate.py $(LEVELS)
 	$(MAKE) check-floorplan early equiv
 
-# Every level from a clean checkout to GDS, then the whole sign-off
+# Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(CI_JOBS); \
-	done
+	  signoff run signoff/$$level.toml -j $(CI_JOBS) || status=1; \
+	done; \
+	$(MAKE) check-floorplan equiv dft || status=1; \
+	$(MAKE) LEVEL=hiz_tile clock-report || status=1; \
+	$(MAKE) LEVEL=euphorbia_hiz clock-report flat-timing || status=1; \
+	$(PYTHON) scripts/flow_gate.py $(LEVELS) || status=1; \
+	$(PYTHON) scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz || status=1; \
+	exit $${status:-0}
 
 include flow/dft.mk
 include flow/backend.mk

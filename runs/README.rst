@@ -3,8 +3,9 @@ Runs
 
 Every layout run that decided something has a record in this folder. The table gives the furthest stage that each
 run reached and its figures at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold.
-Area is the standard-cell area of the stage, without fill. A dash means the stage was not reached or the figure was
-not taken.
+Area is the standard-cell area of the stage, without fill, and for the top its own cells only. A dash means the
+stage was not reached or the figure was not taken. Sign-off rows give the sign-off command's figures, with hold at
+its worst corner and the DRC count of its deck; routed rows give the flow's own final timing and router checks.
 
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================
 run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC        area (um2)   record
@@ -14,4 +15,9 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 002    hiz_tile        synthesis     --         --         --          --        --         5,642        001-first-synthesis.rst
 003    hiz_tile        placement     +19.5      0          --          --        --         6,554        003-first-placement.rst
 003    euphorbia_hiz   placement     +11.9      0          --          --        --         --           003-first-placement.rst
+004    hiz_tile        sign-off      +18.8      0          -55.9       0         0          6,908        004-first-signoff-tile.rst
+005    euphorbia_hiz   sign-off      -16.0      -404       -418.9      0         11,165     4,091        005-first-signoff-top.rst
+006    hiz_tile        routed        +5.4       0          +8.2        0         0          --           006-timing-closure.rst
+006    euphorbia_hiz   routed        +10.4      0          +12.4       0         0          --           006-timing-closure.rst
+007    both            grid          --         --         --          --        --         --           007-power-grid.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================
