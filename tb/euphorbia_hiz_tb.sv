@@ -2255,12 +2255,13 @@ module tb;
     scan_clk_run = 1'b0;
     wait (scan_clk == 1'b0);
     wait_cycles(2);
+    // Raise test_mode before scan_en: a netlist with scan flops would shift on the functional clock otherwise.
     test_hold = 1'b1;
     @(negedge clk);
-    scan_en = 1'b1;
+    test_mode = 1'b1;
     wait_cycles(4);
     @(negedge clk);
-    test_mode = 1'b1;
+    scan_en = 1'b1;
     $display("PROGRESS %0.3f ns: test_mode and scan_en high, scan_clk stopped", $realtime);
     expect_quiet(10, "in shift mode with scan_clk stopped");
 
