@@ -231,12 +231,13 @@ ci-model:
 ci-signoff:
 	@echo "== Sign-off of the sources, bench and mutants"
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff-$$level; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff-$$level; \
 	done
 
 ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
 	@echo "== Flow results against the pending list"
 	$(PYTHON) scripts/flow_gate.py $(LEVELS)
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/final.v)
 	$(MAKE) check-floorplan early equiv
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
@@ -248,6 +249,7 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	$(MAKE) LEVEL=hiz_tile clock-report || status=1; \
 	$(MAKE) LEVEL=euphorbia_hiz clock-report flat-timing || status=1; \
 	$(PYTHON) scripts/flow_gate.py $(LEVELS) || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/final.v) || status=1; \
 	$(PYTHON) scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz || status=1; \
 	exit $${status:-0}
 

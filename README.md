@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the flow at full
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full
 size through detailed routing at both levels with its results held to `signoff/pending` (`scripts/flow_gate.py`),
 the floorplan check, `signoff run --early` on each placed level and the equivalence check of the routed netlists
 against the RTL. `make signoff` rebuilds every level to GDS and runs the whole sign-off.
