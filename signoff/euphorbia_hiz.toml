@@ -36,9 +36,9 @@ gds = "build/hiz_tile/final/final.gds"
 lib = { slow = "build/hiz_tile/views/hiz_tile_slow.lib", typical = "build/hiz_tile/views/hiz_tile_typical.lib", fast = "build/hiz_tile/views/hiz_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, capture_sel = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
-reason = "scan chains are stitched in the layout after the first global placement, through the tiles' own chains"
+hold = { scan_en = 0, test_mode = 0, capture_sel = 0, "hiz_tile/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched in the layout after the first global placement, through the tiles' own chains; the tiles' scan_in pins, which the RTL ties low, are held low because the tile's own equivalence shows that it ignores them while scan_en is low"
 
 [power]
 workload = "test=virus"
