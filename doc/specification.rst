@@ -374,6 +374,9 @@ Each functional root has a capture clock controller, ``clock_ctrl``. Its root mu
 ``test_mode`` and ``scan_en`` are high, and otherwise the functional clock through an integrated clock gate, which is
 always open in functional mode. The controller's own flops run on the raw functional clock and are not on the chains.
 
+The tester raises ``test_mode`` while ``scan_en`` is low, which closes both clock gates, and only then raises
+``scan_en``. With ``scan_en`` high in functional mode the scan flops would shift on the functional clock.
+
 A capture proceeds as follows:
 
 1. The tester stops ``scan_clk`` low and lowers ``scan_en``. The root mux switches while both of its inputs are quiet,

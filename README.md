@@ -11,8 +11,9 @@ dispatcher and the AXI4-Lite registers.
 
 The routed top, drawn by `flow/picture.tcl`: tiles 0 to 3 north of the SRAM spine, tiles 4 to 7 mirrored south of it.
 
-**The design is not signed off.** Both levels are routed at full size with GDS, and the sign-off command has run on
-both, but timing, IR drop and several structural checks are still open. Every miss stands in `signoff/pending`.
+**The design is not signed off.** Both levels are routed at full size with GDS, and the sign-off command has run every
+check at both levels. The tile passes all of them but the run record, which had not been written; the top's open
+items are listed in `signoff/pending`. The RTL is frozen at commit 40b4d74.
 
 ## Documents
 
@@ -28,7 +29,8 @@ both, but timing, IR drop and several structural checks are still open. Every mi
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in runs/), made on the commits listed there.
+The figures come from the runs named in the last column, whose records in runs/ give the commit each was made on. The
+sign-off figures of runs/008 are from commit 2f4cead.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,27 +40,30 @@ The figures come from the runs named in the last column (records in runs/), made
 | records per cycle, one-cell primitives | 1.0 | 1.0 | bench `cells` |
 | tile cells at synthesis | about 38,000 | 37,500 | runs/001 |
 | top's own cells at synthesis | about 30,000 | 15,183 | runs/001 |
-| placed WNS at SS, func and capture | at least -36 ps | tile +19.5, top +11.9 | runs/003 |
-| tile setup and hold, every mode, SS and FF | met | setup +18.8 ps, hold -55.9 ps | runs/004 |
-| top setup and hold, every mode, SS and FF | met | setup -16 ps, hold -419 ps (shift) | runs/005 |
-| tile insertion delay and skew | 380 ps, 60 ps | 227 ps mean, 47.9 ps | runs/004 |
-| top insertion delay and skew across levels | 646 ps, 120 ps | 572 ps, 79 ps (layout report) | runs/005 |
-| SLVT share | at most 25% | tile 20.7% after placement | runs/003 |
-| tile utilization, aspect ratio | 68%, at most 1.2 | 66.2%, 1.00 | runs/004 |
+| placed WNS at SS, func and capture | at least -36 ps | tile +19.5 ps, top +11.9 ps | runs/003 |
+| tile setup and hold, every mode, SS and FF | met | +9.4 ps, +8.1 ps | runs/008 (sign-off) |
+| top setup and hold, every mode, flat | met | +5.4 ps, +4.3 ps | runs/006 (flat timing) |
+| tile insertion delay, skew | 380 ps, 60 ps | 233 ps, 33.2 ps | runs/008 (sign-off) |
+| top insertion delay, skew across levels | 646 ps, 120 ps | 577 ps, 90.5 ps | runs/006 (clock report) |
+| SLVT share | at most 25% | tile 21.1%, top 8.5% | `scripts/slvt_share.py` on runs/006 |
+| tile utilization, aspect ratio | 68%, at most 1.2 | 64.2%, 1.002 | runs/008 |
 | channels between tiles | at most 12 um | 11.9 um | runs/003 |
-| static IR drop at virus power | tile 0.6%, top 1.8% | tile 0.95% | runs/004 |
-| virus power, tile | none | 9.90 mW | runs/004 |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 17, tile passed | CI |
+| static IR drop at virus power, per rail | tile 0.6%, top 1.8% | tile 0.45%, top 1.15% | runs/008, runs/007 |
+| static IR drop at 1.25 times virus power, both levels | 3% | 1.21% | runs/007 (`scripts/ir_sum.py`) |
+| virus power at SS | none | tile 8.71 mW, block 152.6 mW | runs/008, runs/007 |
+| mutants caught | 26 of 30, 14 of 20 | top 26 and 17, tile 29 and 19 | CI, runs/008 |
+| coverage of lines and branches | 90% | passed at both levels | runs/008 |
+
+Figures that include the SRAMs rest on their typical-only Liberty views and are estimates.
 
 ## Status
 
-Closed: the specification, the reference model and its cases, the RTL of both levels at full size, the bench with
-twelve passing runs that meets both throughput goals, mutants at both levels, both levels synthesized, placed,
-routed and streamed out from committed files, the equivalence of the routed netlists with the RTL, DRC and LVS of
-the tile, and the scan shift, capture and reset simulations.
+Closed: the specification, the reference model and its cases, the RTL of both levels at full size (frozen), the bench
+with twelve runs that meets both throughput goals, coverage and mutants at both levels, both levels synthesized,
+placed, stitched, routed and streamed out from committed files, the equivalence of the routed netlists with the RTL,
+the scan shift, capture and reset simulations, flat timing of both levels, IR drop at both levels.
 
-Open: setup and hold at the top, hold on the tile's scan inputs, port buffers, IR drop at both levels, the top's DRC
-in the grid's V6 via arrays, and the items listed in `signoff/pending`. The RTL is not frozen.
+Open: the items in `signoff/pending`, and the run record (runs/signoff.csv), which has not been written for the top.
 
 ## Building and testing
 
