@@ -41,4 +41,25 @@ Report lines::
 Top
 ---
 
-See the top section below, written when its run ended.
+The top's whole run passed lock, size, structure, design, coverage, bench, crossings, mutants, LVS, grid and
+placement. Two checks failed on errors since corrected, and each passed when run again on its own:
+
+- ``equiv`` and ``rtl`` refused the tiles' ``scan_in`` pins as rewired ports. They are now held low in the
+  comparison instead, which the tile's own proof allows, and both checks then passed (equiv 6 of 6, rtl 6 of 6).
+- ``gatesim`` failed ``test_modes`` on the routed netlist for the bench reason given above, and passed 24 of 24 with
+  the corrected bench.
+
+Routing, DRC, timing, power and IR drop had not ended when this record was written. ``levels`` cannot pass until the
+tile's whole run passes, and runs/signoff.csv has no row for the top. Both stand in signoff/pending.
+
+Report lines::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+    FAIL  gatesim      23 of 24 items passed
+            fail final/test=test_modes: fails from seed1, seed2, seed3, ones
+    PASS  gatesim      24 of 24 items passed          (again, corrected bench)
+    PASS  equiv        6 of 6 items passed            (again, tile scan inputs held low)
+    PASS  rtl          6 of 6 items passed            (again)
