@@ -12,8 +12,10 @@ dispatcher and the AXI4-Lite registers.
 The routed top, drawn by `flow/picture.tcl`: tiles 0 to 3 north of the SRAM spine, tiles 4 to 7 mirrored south of it.
 
 **The design is not signed off.** Both levels are routed at full size with GDS, and the sign-off command has run every
-check at both levels. The tile passes all of them but the run record, which had not been written; the top's open
-items are listed in `signoff/pending`. The RTL is frozen at commit 40b4d74.
+check at both levels. The tile passed every check in its whole run or, for gatesim and mutants, when run again on
+the corrected bench, and its run record is written; a clean whole run of the tile is still to be made. The top's run
+had not ended at the time of writing, and its open items are listed in `signoff/pending`. The RTL is frozen at
+commit 40b4d74.
 
 ## Documents
 
@@ -63,7 +65,9 @@ with twelve runs that meets both throughput goals, coverage and mutants at both 
 placed, stitched, routed and streamed out from committed files, the equivalence of the routed netlists with the RTL,
 the scan shift, capture and reset simulations, flat timing of both levels, IR drop at both levels.
 
-Open: the items in `signoff/pending`, and the run record (runs/signoff.csv), which has not been written for the top.
+Open: the items in `signoff/pending`: the top's whole sign-off (routing, DRC, timing, power and IR drop in the sign-off
+command, which the layout's own checks and flat timing pass), its run record, and the levels check, which needs a
+clean whole run of the tile.
 
 ## Building and testing
 
