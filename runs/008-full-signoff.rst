@@ -49,7 +49,9 @@ placement. Two checks failed on errors since corrected, and each passed when run
 - ``gatesim`` failed ``test_modes`` on the routed netlist for the bench reason given above, and passed 24 of 24 with
   the corrected bench.
 
-Routing, DRC, timing, power and IR drop had not ended when this record was written. ``levels`` cannot pass until the
+Power (5 of 5), parasitics, corners and slack (54 of 54 items, every mode and corner) passed. ``electrical`` failed
+on one port: ``disp_ready`` meets an OR2 beside its port buffer after timing repair. Routing, DRC, clocks and IR drop
+had not ended when this record was written. ``levels`` cannot pass until the
 tile's whole run passes, and runs/signoff.csv has no row for the top. Both stand in signoff/pending.
 
 Report lines::
@@ -60,6 +62,9 @@ Report lines::
             note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
     FAIL  gatesim      23 of 24 items passed
             fail final/test=test_modes: fails from seed1, seed2, seed3, ones
+    PASS  slack        54 of 54 items passed
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: disp_ready
     PASS  gatesim      24 of 24 items passed          (again, corrected bench)
     PASS  equiv        6 of 6 items passed            (again, tile scan inputs held low)
     PASS  rtl          6 of 6 items passed            (again)
