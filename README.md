@@ -44,7 +44,8 @@ sign-off figures of runs/008 are from commit 2f4cead.
 | top's own cells at synthesis | about 30,000 | 15,183 | runs/001 |
 | placed WNS at SS, func and capture | at least -36 ps | tile +19.5 ps, top +11.9 ps | runs/003 |
 | tile setup and hold, every mode, SS and FF | met | +9.4 ps, +8.1 ps | runs/008 (sign-off) |
-| top setup and hold, every mode, flat | met | +5.4 ps, +4.3 ps | runs/006 (flat timing) |
+| top setup and hold, every mode, SS and FF | met | met, 54 of 54 items | runs/008 (sign-off) |
+| both levels flat, every mode | met | setup +5.4 ps, hold +4.3 ps | runs/006 (flat timing) |
 | tile insertion delay, skew | 380 ps, 60 ps | 233 ps, 33.2 ps | runs/008 (sign-off) |
 | top insertion delay, skew across levels | 646 ps, 120 ps | 577 ps, 90.5 ps | runs/006 (clock report) |
 | SLVT share | at most 25% | tile 21.1%, top 8.5% | `scripts/slvt_share.py` on runs/006 |
@@ -65,9 +66,9 @@ with twelve runs that meets both throughput goals, coverage and mutants at both 
 placed, stitched, routed and streamed out from committed files, the equivalence of the routed netlists with the RTL,
 the scan shift, capture and reset simulations, flat timing of both levels, IR drop at both levels.
 
-Open: the items in `signoff/pending`: the top's whole sign-off (routing, DRC, timing, power and IR drop in the sign-off
-command, which the layout's own checks and flat timing pass), its run record, and the levels check, which needs a
-clean whole run of the tile.
+Open: the items in `signoff/pending`: the top's unbuffered `disp_ready`, its run record, and the levels check, which
+needs a clean whole run of the tile. The top's routing, DRC, clock and IR checks had not ended in the sign-off run
+when this was written; the layout's own router check and `scripts/ir_sum.py` pass.
 
 ## Building and testing
 
