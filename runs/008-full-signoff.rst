@@ -51,7 +51,14 @@ placement. Two checks failed on errors since corrected, and each passed when run
 
 Power (5 of 5), parasitics, corners and slack (54 of 54 items, every mode and corner) passed. ``electrical`` failed
 on one port: ``disp_ready`` meets an OR2 beside its port buffer after timing repair. Routing, DRC, clocks and IR drop
-had not ended when this record was written. ``levels`` cannot pass until the
+had not ended when this record was written, except DRC, which failed on the spine grid's new M5-to-M8 via stacks:
+
+    FAIL  drc          3 of 5 items passed
+            fail rule/M6.W.2: 1836 of 'Max. vertical width of M6 : 640nm' at (1.26, 154.87) ...
+            fail rule/V7.M7.EN.1: 259 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+The M6 and M7 shapes that the stacks leave at each crossing must be narrowed; the earlier V6 spacing fault of
+runs/005 is gone. ``levels`` cannot pass until the
 tile's whole run passes, and runs/signoff.csv has no row for the top. Both stand in signoff/pending.
 
 Report lines::

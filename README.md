@@ -66,7 +66,7 @@ with twelve runs that meets both throughput goals, coverage and mutants at both 
 placed, stitched, routed and streamed out from committed files, the equivalence of the routed netlists with the RTL,
 the scan shift, capture and reset simulations, flat timing of both levels, IR drop at both levels.
 
-Open: the items in `signoff/pending`: the top's unbuffered `disp_ready`, its run record, and the levels check, which
+Open: the items in `signoff/pending`: the top's DRC in the spine grid's via stacks, its unbuffered `disp_ready`, its run record, and the levels check, which
 needs a clean whole run of the tile. The top's routing, DRC, clock and IR checks had not ended in the sign-off run
 when this was written; the layout's own router check and `scripts/ir_sum.py` pass.
 
