@@ -51,7 +51,7 @@ placement. Two checks failed on errors since corrected, and each passed when run
 
 Power (5 of 5), parasitics, corners and slack (54 of 54 items, every mode and corner) passed. ``electrical`` failed
 on one port: ``disp_ready`` meets an OR2 beside its port buffer after timing repair. Routing, DRC, clocks and IR drop
-had not ended when this record was written, except DRC, which failed on the spine grid's new M5-to-M8 via stacks:
+had not ended when this record was written, except DRC, which failed on the spine grid's new M5-to-M8 via stacks::
 
     FAIL  drc          3 of 5 items passed
             fail rule/M6.W.2: 1836 of 'Max. vertical width of M6 : 640nm' at (1.26, 154.87) ...
