@@ -19,6 +19,30 @@ puts "Buffering the ports"
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Keep each port buffer alone on its port's net
+# Setup repair at the top moved an OR2 gate of disp_ready onto the port's net beside its buffer, so
+# that the port met logic. The nets between a port and its own buffer are held from here on. Clock
+# nets and the scan ports, which have no buffer yet, are left free for the tree and the chains.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set held_port_nets 0
+foreach port [get_ports *] {
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net eq "NULL" || [get_full_name $port] in $clock_ports} {
+        continue
+    }
+    set insts [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+    if {[llength $insts] == 1 && [string match "BUF*" [[[lindex $insts 0] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr held_port_nets
+    }
+}
+puts "Held $held_port_nets port nets with their buffers"
+
 # Repair slew, load and fanout
 puts "Repairing design rules"
 repair_design

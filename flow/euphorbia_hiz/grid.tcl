@@ -18,9 +18,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1
 
 # Vias
 # V5 to V8 cuts get wider pitches than the generator's defaults, which break the kit's via spacing.
+# The M5-to-M8 stacks hold at most seven rows of cuts: with a row for every 78 nm of a 1.6 um M8
+# strap, the stack's M6 pads grew to 1.5 um, past the 640 nm that M6 may be wide, and its V7 cuts
+# outnumbered the V6 cuts whose M7 pads had to enclose them (sign-off DRC, M6.W.2 and V7.M7.EN.1).
+# Seven rows give 0.5 um pads, and the same rows on V5, V6 and V7.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles, joined from M8 to their M7 supply pins
@@ -38,4 +42,4 @@ add_pdn_connect -grid records -layers {M4 M5}
 define_pdn_grid -name masks -macro -cells fakeram7_256x32 -voltage_domains CORE -halo 0
 add_pdn_stripe -grid masks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 1.02
 add_pdn_connect -grid masks -layers {M4 M5}
-add_pdn_connect -grid masks -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid masks -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
