@@ -97,6 +97,17 @@ build/%/reports/flat_timing.txt: build/%/final/final.odb $$(if $$($$*_GDS_BLOCKS
 	  done; \
 	done
 
+# The flat timing on a bad input: only the first tile copy's parasitics are read, which must stop the run
+.PHONY: flat-timing-bad
+flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.odb scripts/flat_timing.tcl
+	@mkdir -p build/bad
+	sed 's/    foreach name \$$names {/    foreach name [lrange $$names 0 0] {/' scripts/flat_timing.tcl > build/bad/flat_timing_one_copy.tcl
+	@if $(call run_layout,euphorbia_hiz,build/bad/flat_timing_one_copy.tcl,build/bad/flat_timing_one_copy.log,MODE=func CORNER=slow REPORT=build/bad/flat_timing.txt); then \
+	  echo "FAIL: flat timing passed with seven tile copies unannotated"; exit 1; \
+	else \
+	  grep -q "loaded drivers have no parasitics" build/bad/flat_timing_one_copy.log && echo "pass: flat timing stopped on the unannotated copies"; \
+	fi
+
 # Stage targets for LEVEL
 .PHONY: cts groute route finish gds picture routed-views clock-report flat-timing backend
 

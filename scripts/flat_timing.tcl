@@ -42,18 +42,57 @@ read_verilog $build/final/final.v
 link_design -hier $level
 
 # Read the parasitics of the level and of each block copy
+# Linking gives every copy after the first a module of its own (hiz_tile_u_tile_1 and so on), so the copies are
+# found by the instances that the level's netlist gives, and the run stops unless each of them was annotated.
 read_spef $build/final/final.spef
+set netlist [read [set file [open $build/final/final.v]]]
+close $file
 foreach master $block_masters {
-    foreach inst [get_cells * -filter "ref_name == $master"] {
-        set name [get_full_name $inst]
+    set names [lmap {line name} [regexp -all -inline -line "^\\s*$master\\s+(\\S+)\\s*\\(" $netlist] {set name}]
+    if {![llength $names]} {
+        error "no copy of $master in $build/final/final.v"
+    }
+    foreach name $names {
+        set inst [get_cells $name]
+        if {[llength $inst] != 1 || ![string match "$master*" [get_property $inst ref_name]]} {
+            error "$name is not a linked copy of $master"
+        }
         puts "Reading the parasitics of $name"
         read_spef -path $name build/$master/final/final.spef
     }
+    puts "Read the parasitics of [llength $names] copies of $master"
 }
 
 # Read the constraints once the wires are annotated
 # The port budgets count from the mean clock arrival, which the constraints take from the annotated tree, so they
 # must come after the parasitics.
+# Every driver with a load must carry parasitics; the unannotated ones may only be unloaded outputs
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no count of unannotated drivers in: $annotation"
+}
+set listed 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+        error "unannotated driver $name is not a pin"
+    }
+    incr listed
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+    }
+}
+if {[llength $loaded]} {
+    error "[llength $loaded] loaded drivers have no parasitics, such as [lrange $loaded 0 4]"
+}
+if {$listed != $unannotated} {
+    error "$unannotated unannotated drivers counted but $listed listed"
+}
+puts "Parasitics: $unannotated drivers unannotated, none of them loaded"
 set ::clock_tree_built 1
 read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
