@@ -511,9 +511,10 @@ M9     1.6         1.6           6.4         both nets every 3.2 um, north to so
 
 Each bump lands on two or three M9 straps of its net. M8 and M9 together form a mesh of 1.6 ohm a square for each
 net in each direction, so a bump's 9 mA spreads to the middle between bumps through about 0.25 ohm, or 2.2 mV. M8
-meets each tile's M7 pins at every crossing, 16 x 38 joins a net, and sign-off measures 2.7 to 2.8 mV at the tiles.
+meets each tile's M7 pins at every crossing, 16 x 38 joins a net, and sign-off measured 2.7 to 2.8 mV at the tiles in runs/007.
 
-M5 reaches M8 through a via stack at every crossing. The first top grid joined M6 straps to M8 instead, and since
+M5 reaches M8 through a via stack at every crossing, of at most seven rows of cuts, so that the stack's M6 pads stay
+within the 640 nm that M6 may be wide. The first top grid joined M6 straps to M8 instead, and since
 both run east to west they met only where they happened to overlap. The spine then fed its rails and SRAM pins from
 far away, and the drop reached 6.0% at the mask SRAMs. M6 is left out of the spine, because a VSS strap on M6 would
 block each VDD stack it passes over. The M5 straps end 2 um short of the tiles, inside the placement halo, because
@@ -525,16 +526,22 @@ Results
 ~~~~~~~
 
 Figures are sign-off's at the slow corner and the virus run's power. The top's figure at a tile is the worst drop that
-its map gives at the eight tiles.
+its map gives at the eight tiles. "Before" and "after" are the first grids and the present ones, measured in
+runs/007; "present" is the whole sign-off run of runs/009, after the spine's via stacks were cut to seven rows of cuts
+to meet the M6 width rule, which raised the top's worst drop at the mask SRAMs by about a quarter.
 
-==========================  ==========  ==========  ==========  ==========
-drop (% of 0.63 V)          VDD before  VSS before  VDD after   VSS after
-==========================  ==========  ==========  ==========  ==========
-tile                        1.058       1.052       0.502       0.539
-top, worst                  5.993       4.894       1.049       1.149
-top, at a tile              0.829       0.572       0.444       0.427
-tile and top at 1.25 times  2.358       2.030       1.159       1.208
-==========================  ==========  ==========  ==========  ==========
+==========================  ==========  ==========  ==========  ==========  ===========  ===========
+drop (% of 0.63 V)          VDD before  VSS before  VDD after   VSS after   VDD present  VSS present
+==========================  ==========  ==========  ==========  ==========  ===========  ===========
+tile                        1.058       1.052       0.502       0.539       0.434        0.473
+top, worst                  5.993       4.894       1.049       1.149       1.300        1.369
+top, at a tile              0.829       0.572       0.444       0.427       0.045        0.042
+tile and top at 1.25 times  2.358       2.030       1.159       1.208       0.598        0.643
+==========================  ==========  ==========  ==========  ==========  ===========  ===========
+
+In the present run the top's map gives each tile a single node at its centre, where the drop is far below the
+0.44% that the runs/007 map gave along the tiles' pins; adding the top's worst drop instead of its drop at the tiles
+gives 2.17% and 2.30% at 1.25 times virus power, still under 3%.
 
 The own check scripts/ir_sum.py reads the sign-off output folders of the tile and the top, scales both to 1.25 times
 virus power, adds the tile's worst drop to the top's drop at the tiles, and fails when that sum or the top's worst
@@ -542,11 +549,12 @@ exceeds 3% on a rail::
 
     scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz
 
-The maps give the drop of each rail, VDD on the left and VSS on the right, from 0 (dark blue) to 7 mV in the tile and
-20 mV at the top (dark red and above). The tile maps come from the sign-off runs on the first and the present routed
-tile, the top maps from the runs on the first routed top and on the top routed with the present grid.
+The maps give the drop of each rail from the voltage files of the runs/009 sign-off runs, VDD on the left and VSS on
+the right, from 0 (dark blue) to the worst drop of either rail (red), with the tiles grey at the top, where no cell
+pin of its own lies. They are drawn by scripts/ir_map.py (``--die`` with the level's die in um)::
 
-.. image:: images/tile_ir_before.png
-.. image:: images/tile_ir_after.png
-.. image:: images/top_ir_before.png
-.. image:: images/top_ir_after.png
+    scripts/ir_map.py build/signoff/hiz_tile --die 103.46 103.68 --step 1 --zoom 3 --out doc/images/tile_ir.png
+    scripts/ir_map.py build/signoff/euphorbia_hiz --die 475.63 330.48 --step 2 --zoom 2 --out doc/images/top_ir.png
+
+.. image:: images/tile_ir.png
+.. image:: images/top_ir.png

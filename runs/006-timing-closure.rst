@@ -46,3 +46,8 @@ top insertion, skew (SS)        572 ps, 79 ps        577 ps, 90.5 ps
 ==============================  ===================  ===================
 
 Setup margins are thin: the tile and the flat top are limited by paths inside the tile at +5.4 ps.
+
+Correction (runs/009): the flat figures above were taken with the parasitics of ``u_tile_0`` alone. The script's
+filter on the tile's module name missed the seven other copies, which linking renames, so they were timed without
+wires. The flat rows are therefore not a measure of these layouts; runs/009 gives flat figures with every copy
+annotated.
