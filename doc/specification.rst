@@ -528,20 +528,19 @@ Results
 Figures are sign-off's at the slow corner and the virus run's power. The top's figure at a tile is the worst drop that
 its map gives at the eight tiles. "Before" and "after" are the first grids and the present ones, measured in
 runs/007; "present" is the whole sign-off run of runs/009, after the spine's via stacks were cut to seven rows of cuts
-to meet the M6 width rule, which raised the top's worst drop at the mask SRAMs by about a quarter.
+to meet the M6 width rule, which raised the top's worst drop at the mask SRAMs by a fifth to a quarter.
 
 ==========================  ==========  ==========  ==========  ==========  ===========  ===========
 drop (% of 0.63 V)          VDD before  VSS before  VDD after   VSS after   VDD present  VSS present
 ==========================  ==========  ==========  ==========  ==========  ===========  ===========
 tile                        1.058       1.052       0.502       0.539       0.434        0.473
-top, worst                  5.993       4.894       1.049       1.149       1.300        1.369
-top, at a tile              0.829       0.572       0.444       0.427       0.045        0.042
-tile and top at 1.25 times  2.358       2.030       1.159       1.208       0.598        0.643
+top, worst                  5.993       4.894       1.049       1.149       1.319        1.394
+top, at a tile              0.829       0.572       0.444       0.427       0.401        0.367
+tile and top at 1.25 times  2.358       2.030       1.159       1.208       1.044        1.050
 ==========================  ==========  ==========  ==========  ==========  ===========  ===========
 
-In the present run the top's map gives each tile a single node at its centre, where the drop is far below the
-0.44% that the runs/007 map gave along the tiles' pins; adding the top's worst drop instead of its drop at the tiles
-gives 2.17% and 2.30% at 1.25 times virus power, still under 3%.
+Adding the top's worst drop instead of its drop at the tiles gives 2.19% and 2.33% at 1.25 times virus power, still
+under 3%.
 
 The own check scripts/ir_sum.py reads the sign-off output folders of the tile and the top, scales both to 1.25 times
 virus power, adds the tile's worst drop to the top's drop at the tiles, and fails when that sum or the top's worst
