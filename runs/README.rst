@@ -20,4 +20,8 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 006    hiz_tile        routed        +5.4       0          +8.2        0         0          --           006-timing-closure.rst
 006    euphorbia_hiz   routed        +10.4      0          +12.4       0         0          --           006-timing-closure.rst
 007    both            grid          --         --         --          --        --         --           007-power-grid.rst
+008    hiz_tile        sign-off      +9.4       0          +8.1        0         0          6,694        008-full-signoff.rst
+008    euphorbia_hiz   sign-off      met        0          met         --        2,095      --           008-full-signoff.rst
+009    hiz_tile        sign-off      +9.4       0          +8.1        0         0          6,752        009-clean-signoff.rst
+009    euphorbia_hiz   sign-off      +30.9      0          +4.4        0         0          3,946        009-clean-signoff.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================
