@@ -49,12 +49,13 @@ no.   severity  failing case                                     fix            
 9     medium    A bank read as soon as a record is written       A bank is read only after its bin has been      bench ``bin_boundary``
                 sees a write and a read in one cycle on a        loaded completely.
                 single-port SRAM.
-10    low       A fixed 266 ps top share of the insertion        The top's share is 646 ps less the tile's       trial clock tree at both levels (not
-                delay cannot reach the far tiles from a west     measured insertion, and ``clk`` is placed       yet built)
-                clock root.                                      where the tree to the tiles is shortest.
-11    low       One source point per bump reads about 2.6% of    Each bump is given to sign-off as source        top IR run (not yet built)
-                top IR drop against a 1.8% share.                points over its pad, with dense M8 and M9
-                                                                 straps.
+10    low       A fixed 266 ps top share of the insertion        The top's share is 646 ps less the tile's       clock trees of both levels: insertion
+                delay cannot reach the far tiles from a west     measured insertion, and ``clk`` is placed       575.6 ps against 646, skew across levels
+                clock root.                                      where the tree to the tiles is shortest.        81.2 ps against 120 (clock report,
+                                                                                                                 runs/009)
+11    low       One source point per bump reads about 2.6% of    Each bump is given to sign-off as source        top IR of runs/009: 1.39% against
+                top IR drop against a 1.8% share.                points over its pad, with dense M8 and M9       1.8%, map in the specification (Power
+                                                                 straps.                                         grid)
 ====  ========  ===============================================  ==============================================  ======================================
 
 Second reading
