@@ -54,3 +54,13 @@ min = 511.86
 [[goal]]
 figure = "bench_dispatch_per_cycle"
 min = 1.0
+
+# primitives dispatched per cycle over consecutive full bins
+[[goal]]
+figure = "bench_multibin_dispatch_per_cycle"
+min = 1.0
+
+# outline from tiles at 68% utilization in two rows of four, 12 um channels and the SRAM spine
+[[goal]]
+figure = "die_area_um2"
+max = 152000
