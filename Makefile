@@ -116,7 +116,7 @@ build/hiz_tile/views.done: build/hiz_tile/views.sum
 	touch $@
 
 # Stage targets for LEVEL
-.PHONY: synth floorplan grid scan place views timing flow-ci check-floorplan early equiv clean-level
+.PHONY: synth floorplan grid scan place views timing flow-ci check-floorplan check-routed-floorplan check-bumps early equiv clean-level
 
 synth: build/$(LEVEL)/synth/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
@@ -135,6 +135,14 @@ check-floorplan: $(foreach level,$(LEVELS),build/$(level)/stitch.def)
 	for level in $(LEVELS); do \
 	  $(PYTHON) scripts/check_floorplan.py --level $$level --def build/$$level/stitch.def --chains build/$$level/stitch_chains.txt; \
 	done
+
+# The routed tile against its outline: utilization within a point of the target, and the aspect ratio
+check-routed-floorplan: build/hiz_tile/final/final.def
+	$(PYTHON) scripts/check_floorplan.py --level hiz_tile --def $< --routed
+
+# The bump sources of the top's power table against the routed top's M9 straps
+check-bumps: build/euphorbia_hiz/final/final.def
+	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/euphorbia_hiz.toml --check
 
 # The floorplan check on bad inputs: a pin on the wrong edge and a lost chain
 check-floorplan-bad: build/hiz_tile/stitch.def
@@ -238,14 +246,14 @@ ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
 	@echo "== Flow results against the pending list"
 	$(PYTHON) scripts/flow_gate.py $(LEVELS)
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/final.v)
-	$(MAKE) check-floorplan early equiv
+	$(MAKE) check-floorplan check-routed-floorplan check-bumps early equiv
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(CI_JOBS) || status=1; \
 	done; \
-	$(MAKE) check-floorplan equiv dft || status=1; \
+	$(MAKE) check-floorplan check-routed-floorplan check-bumps equiv dft || status=1; \
 	$(MAKE) LEVEL=hiz_tile clock-report || status=1; \
 	$(MAKE) LEVEL=euphorbia_hiz clock-report flat-timing || status=1; \
 	$(PYTHON) scripts/flow_gate.py $(LEVELS) || status=1; \

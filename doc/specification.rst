@@ -403,6 +403,24 @@ Signals route on M1 to M6, and every pin is on M3 or M5 along the south edge, wi
 has M1 and M2 rails, M5 and M6 straps as sparse as the drop allows, and M7 straps that carry its supply pins, so that
 power takes as few M5 and M6 tracks as possible.
 
+The floorplan stage (``flow/hiz_tile/floorplan.tcl``) sizes the core from the synthesized netlist:
+
+=======================================  ==========  ======================================================
+item                                     area (um2)  derivation
+=======================================  ==========  ======================================================
+cells at synthesis                       5,642       37,500 cells
+scan                                     514         7,052 flops become SDFH scan flops of the same drive
+clock tree, repair and hold buffers      616         10% of the two above; the layouts of runs/009 grew
+                                                     9.7%, from 6,156 um2 to 6,752 um2 routed
+routed cells                             6,772
+core at 68%                              9,958       370 rows of 1,846 sites: 99.68 x 99.90 um
+die                                      10,175      0.54 um margins: 100.76 x 100.98 um, aspect ratio 1.002
+=======================================  ==========  ======================================================
+
+An earlier sizing assumed 16% growth, which gave a core of 102.38 x 102.60 um and 64.7% routed utilization. The
+floorplan check, ``make check-routed-floorplan``, reads the routed DEF and holds the cells, fill and taps aside, to
+68% within a point of the rows that the taps leave free, and the outline to the aspect ratio.
+
 The top places the tiles in two rows of four around a central spine: tiles 0 to 3 north of it at R0 and tiles 4 to 7
 south of it at MX, so that every tile faces the spine. The channels between tiles are 12 um at most. The spine is set by
 the 84 um height of the record SRAMs. It holds the three record SRAM pairs at its centre, each pair mirrored so that
@@ -473,14 +491,27 @@ Tile grid
 ~~~~~~~~~
 
 =====  ==========  ============  ==========  ========  ===========================================
-layer  width (um)  spacing (um)  pitch (um)  VDD       tracks taken (first grid)
+layer  width (um)  spacing (um)  pitch (um)  VDD       tracks taken
 =====  ==========  ============  ==========  ========  ===========================================
-M1     0.018       rail          0.54        190
-M2     0.018       rail          0.54        190
-M5     0.12        0.072         5.376       19        179 of 2,132, 8.4% (100)
-M6     0.16        0.096         8.064       13        117 of 1,603, 7.3% (133)
+M1     0.018       rail          0.54        185
+M2     0.018       rail          0.54        185
+M5     0.12        0.072         5.376       19        171 of 2,077, 8.2%
+M6     0.16        0.096         8.064       13        117 of 1,561, 7.5%
 M7     0.544       0.192         2.688       38 pins   none, since the tile routes to M6
 =====  ==========  ============  ==========  ========  ===========================================
+
+The tracks taken are counted by ``scripts/grid_tracks.py`` on the routed tile of runs/010: a track counts as taken
+when a wire of the layer's minimum width on it would stand no farther from a strap than the minimum spacing, so a
+pair takes nine. The first grid, with 10.8 um pitches on the 102.38 um core of the earlier outline, took 100 M5 and
+133 M6 tracks.
+
+For the 99.68 x 99.90 um core the pitches were derived again and kept. The drop terms below depend on the pitches
+and the current density, not on the outline, and the tile draws the same current on a core 5% smaller. On whole
+tracks the nearest pitches are 111 or 112 M5 tracks (5.328 or 5.376 um) and 125 or 126 M6 tracks (8.0 or 8.064 um).
+With 5.376 um and 8.064 um the core holds 19 M5 pairs and 13 M6 pairs, as on the earlier outline, with the first
+pair 1 um from the west and south core edges and the last ending 1.7 um and 1.8 um from the east and north edges; a
+shorter pitch would add no pair and only move the last ones inward. So the grid keeps its strap counts and its tracks per
+strap, and takes 2.7% fewer tracks in all, since each strap is 2.7% shorter.
 
 The worst drop comes from the hottest 10 um square, which draws 3.6 uW/um2 (5.8 uA/um2) in the virus run, four
 times the tile's mean. Its current passes along a rail to the next M5 tap (a drop that grows with the square of the

@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--nonscan")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains")
+    parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout: judge the routed utilization")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -155,8 +156,24 @@ def main():
             cell_area += master["size"][0] * master["size"][1]
     utilization = cell_area / row_area if row_area else 1.0
     target = float(settings["target_utilization"][0]) if "target_utilization" in settings else 0.68
-    check.judge("utilization", 0.0 < utilization <= target,
-                f"{100 * utilization:.1f}% of {row_area:.0f} um2 of rows (at most {100 * target:.0f}% before routing)")
+    if not args.routed:
+        check.judge("utilization", 0.0 < utilization <= target,
+                    f"{100 * utilization:.1f}% of {row_area:.0f} um2 of rows (at most {100 * target:.0f}% before routing)")
+    else:
+        # Routed: logic cells (no fill, no taps) over the rows that the taps leave free, within a point of the target
+        taps = fill = 0.0
+        for component in design["components"].values():
+            master = macros[component["master"]]
+            area = master["size"][0] * master["size"][1]
+            if "WELLTAP" in master["class"]:
+                taps += area
+            elif "SPACER" in master["class"]:
+                fill += area
+        logic = cell_area - taps - fill
+        routed = logic / (row_area - taps) if row_area > taps else 1.0
+        check.judge("routed utilization", fill > 0 and abs(routed - target) <= 0.01,
+                    f"{logic:.0f} um2 of cells on {row_area - taps:.0f} um2 of rows free of taps, {100 * routed:.1f}% "
+                    f"(target {100 * target:.0f}% within a point)" + ("" if fill > 0 else ", but the layout has no fill: not routed"))
 
     # Routing layers
     top_layer = settings["signal_layers"][0].split("-")[1] if "signal_layers" in settings else "?"

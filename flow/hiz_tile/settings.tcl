@@ -6,7 +6,7 @@ set macro_libs {slow {} fast {} typical {}}
 
 # Floorplan
 set target_utilization 0.68
-set routing_growth 0.16
+set routing_growth 0.10
 set max_aspect_ratio 1.2
 set core_margin 0.54
 set pin_edge bottom
