@@ -157,10 +157,12 @@ early: $(foreach level,$(LEVELS),build/$(level)/stitch.def)
 	done
 
 # Last netlist of the flow against the RTL
-# Each level is proved in two steps: the RTL against the stitched netlist, the last one before the clock tree,
-# and that netlist against the routed one, register by register. The clock tree copies clock gates, and the search
-# from the RTL finds no relation for the registers behind the copies.
+# Each level is proved in three steps: the RTL against the stitched netlist, the last one before the clock tree,
+# that netlist against the one with the clock gates copied, and that one against the routed one, the last two
+# register by register. The clock tree stage copies clock gates, and the search from the RTL finds no relation for
+# the registers behind the copies; later repairs may rebuild a copy's enable logic apart from its original's.
 EQUIV_MIDDLE ?= stitch.v
+EQUIV_SPLIT ?= split.v
 EQUIV_NETLIST ?= final/final.v
 EQUIV_RESULTS := $(foreach level,$(LEVELS),build/equiv/$(level)/result.txt)
 
@@ -182,30 +184,37 @@ define copy_netlist
 endef
 
 # Prove one level: $(1) level, $(2) stitched netlist, $(3) last netlist, $(4) run folder, $(5) step on the copies
+# The middle step proves the clock gate copies that the clock tree stage makes (build/LEVEL/split.v, written
+# before any repair) against the stitched netlist, and the last step the routed netlist against that one.
 define prove_level
-	@rm -rf $(4) && mkdir -p $(4)/rtl/in $(4)/layout/in
-	@echo "Writing the reference of $(1) and the copies of $(2) and $(3)"
+	@rm -rf $(4) && mkdir -p $(4)/rtl/in $(4)/clones/in $(4)/layout/in
+	@echo "Writing the reference of $(1) and the copies of $(2), build/$(1)/$(EQUIV_SPLIT) and $(3)"
 	$(call write_reference,$(1),$(4)/rtl/in/reference.v)
 	$(call copy_netlist,$(1),$(2),$(4)/rtl/in/netlist.v)
 	cp -r build/$(1)/synth/stages $(4)/rtl/in/stages
-	cp $(2) $(4)/layout/in/golden.v
+	cp $(2) $(4)/clones/in/golden.v
+	cp build/$(1)/$(EQUIV_SPLIT) $(4)/clones/in/netlist.v
+	cp build/$(1)/$(EQUIV_SPLIT) $(4)/layout/in/golden.v
 	cp $(3) $(4)/layout/in/netlist.v
 	$(5)
 	$(call write_job,$(1),$(EQUIV_JOB),$(4)/rtl/job.yaml)
+	$(call write_job,$(1),$(EQUIV_LAYOUT_JOB),$(4)/clones/job.yaml)
 	$(call write_job,$(1),$(EQUIV_LAYOUT_JOB),$(4)/layout/job.yaml)
-	@echo "Step 1 of 2: the RTL of $(1) against $(2)"
+	@echo "Step 1 of 3: the RTL of $(1) against $(2)"
 	$(call run_equivalence,$(4)/rtl,$(1) from the RTL to $(2))
-	@echo "Step 2 of 2: $(2) against $(3)"
-	$(call run_equivalence,$(4)/layout,$(1) from $(2) to $(3))
+	@echo "Step 2 of 3: $(2) against build/$(1)/$(EQUIV_SPLIT), with the copied clock gates"
+	$(call run_equivalence,$(4)/clones,$(1) from $(2) to build/$(1)/$(EQUIV_SPLIT))
+	@echo "Step 3 of 3: build/$(1)/$(EQUIV_SPLIT) against $(3)"
+	$(call run_equivalence,$(4)/layout,$(1) from build/$(1)/$(EQUIV_SPLIT) to $(3))
 endef
 
 equiv: $(EQUIV_RESULTS)
 
-$(EQUIV_RESULTS): build/equiv/%/result.txt: build/%/$(EQUIV_MIDDLE) build/%/$(EQUIV_NETLIST) $$($$*_FILE_LIST) \
-		$$(call rtl_files,$$*) $(EQUIV_JOB) $(EQUIV_LAYOUT_JOB) tools/tools.mk
+$(EQUIV_RESULTS): build/equiv/%/result.txt: build/%/$(EQUIV_MIDDLE) build/%/$(EQUIV_SPLIT) build/%/$(EQUIV_NETLIST) \
+		$$($$*_FILE_LIST) $$(call rtl_files,$$*) $(EQUIV_JOB) $(EQUIV_LAYOUT_JOB) tools/tools.mk
 	@echo "== Equivalence of $*"
 	$(call prove_level,$*,build/$*/$(EQUIV_MIDDLE),build/$*/$(EQUIV_NETLIST),$(@D))
-	cat $(@D)/rtl/run.log $(@D)/layout/run.log > $@
+	cat $(@D)/rtl/run.log $(@D)/clones/run.log $(@D)/layout/run.log > $@
 
 # Faulty input, which must fail: the first BREAK_GATE becomes BREAK_INTO in the copy of LEVEL's stitched netlist
 # (BREAK_STEP=rtl) or last netlist (BREAK_STEP=layout)

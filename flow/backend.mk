@@ -49,6 +49,9 @@ build/%/final/final.odb: build/%/final.sum
 
 build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/final/final.odb ;
 
+# The netlist with the copied clock gates, before any repair, for the equivalence check
+build/%/split.v: build/%/cts.odb ;
+
 # Stream-out, with each block's own GDS placed unchanged
 build/%/gds.sum: build/%/final/final.def $$($$*_GDS_BLOCKS) FORCE
 	$(call content_sum,$< $($*_GDS_BLOCKS) $($*_GDS_LEFS) flow/gds.py)

@@ -157,6 +157,12 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+# Write the netlist with the copied gates, before any repair
+# The equivalence check proves the copies against the stitched netlist here, where every copy still shares
+# its enable net with its original, and the routed netlist against this one register by register, since
+# later repairs may rebuild the enable logic of some copies on a net of their own.
+write_verilog $build/split.v
+
 # Move the listed clock controllers to the middle of the block clock pins
 # The tree of the blocks starts at the controller's root mux, so from there it reaches every block
 # in about the same time.
