@@ -76,16 +76,31 @@ set_input_delay {*}$core -max 360 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 360 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# Scan data is read only in shift, whose clock has a 10 ns period, so setup into SI pins and the tiles'
-# scan inputs, and out to scan_out, is left to the shift mode. The half-cycle paths from the lockup
-# latches would otherwise be held to 357 ps. The SI pins appear once the flops are swapped for scan
-# flops, after synthesis.
-set scan_data [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_data]} {
-    set_false_path -setup -to $scan_data
+# Scan data is read only in shift, whose clock has a 10 ns period, so setup into SI pins from their own
+# clock and into the tiles' scan inputs, and out to scan_out, is left to the shift mode. The half-cycle
+# paths from the lockup latches would otherwise be held to 357 ps. Setup into SI pins from the other
+# clock stays timed, as sign-off's functional mode times it: scan_in[0] reaches an axi_clk flop first,
+# and the layout had left that path to 8 ps of setup at sign-off. The SI pins appear once the flops are
+# swapped for scan flops, after synthesis.
+foreach clock {clk axi_clk} {
+    set scan_data [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == SI"]
+    if {[llength $scan_data]} {
+        set_false_path -setup -from [get_clocks $clock] -to $scan_data
+    }
 }
 set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Clock root muxes
+# Each controller's root mux takes the shift clock or its functional clock, selected by test_mode and
+# scan_en. The select changes only while both inputs are quiet (specification, Test modes), and
+# sign-off's modes hold it by case analysis. The layout leaves scan_en and test_mode free, so the
+# timer infers gating checks on the muxes against both clock edges, which have no meaning: their hold
+# read -383 ps at the global routes, and setup repair spent hold buffers on it and on port paths.
+# Synthesis infers no gating checks and has no such command.
+if {[llength [info commands set_disable_inferred_clock_gating]]} {
+    set_disable_inferred_clock_gating [get_cells {u_clk_ctrl.u_root_mux.u_mux u_axi_clk_ctrl.u_root_mux.u_mux}]
+}
 
 # Asynchronous resets
 set_input_delay {*}$core -max 0 [get_ports rst_n]

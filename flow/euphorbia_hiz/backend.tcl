@@ -33,9 +33,11 @@ set insertion_limit 646
 set skew_limit 120
 
 # Timing repair
-# Hold keeps 10 ps over the uncertainty, since flat timing reads paths out of the tiles a few
-# picoseconds worse, and the shift clock moves the AXI4-Lite registers against the rest.
-set setup_margin 5
+# Setup keeps 15 ps: the repair on the routed wires stops at its margin, and with 5 ps the top's
+# port paths from bin_valid reached sign-off with 9 ps. Hold keeps 10 ps over the uncertainty, since
+# flat timing reads paths out of the tiles a few picoseconds worse, and the shift clock moves the
+# AXI4-Lite registers against the rest.
+set setup_margin 15
 set hold_margin 10
 
 # Global routing
