@@ -217,7 +217,7 @@ $(EQUIV_RESULTS): build/equiv/%/result.txt: build/%/$(EQUIV_MIDDLE) build/%/$(EQ
 	cat $(@D)/rtl/run.log $(@D)/clones/run.log $(@D)/layout/run.log > $@
 
 # Faulty input, which must fail: the first BREAK_GATE becomes BREAK_INTO in the copy of LEVEL's stitched netlist
-# (BREAK_STEP=rtl) or last netlist (BREAK_STEP=layout)
+# (BREAK_STEP=rtl), netlist with the copied clock gates (BREAK_STEP=clones) or last netlist (BREAK_STEP=layout)
 BREAK_GATE ?= AND2x2_ASAP7_75t_R
 BREAK_INTO ?= OR2x2_ASAP7_75t_R
 BREAK_STEP ?= layout

@@ -468,10 +468,12 @@ times higher) from a supply that is 10% lower.
 Bumps
 ~~~~~
 
-The bumps are 16 um pads in 9 columns and 6 rows at a 50 um pitch, centred on the die from (37.816, 40.24). VDD sits
-where column and row add up to an even number, so the nets alternate, and every tile lies under four sites, two of
-each net. Sign-off takes each bump as source points every 4 um on the M9 straps of its net under the pad: 345 points
-for the 27 VDD bumps and 330 for the 27 VSS bumps, listed in the power table of signoff/euphorbia_hiz.toml.
+The bumps are 16 um pads in 9 columns and 6 rows at a 50 um pitch, centred on the die, which puts the first at
+(32.632, 37.000) on the 465.26 x 324.00 um die. VDD sits where column and row add up to an even number, so the nets
+alternate, and every tile lies under four sites, two of each net. Sign-off takes each bump as source points every 4 um
+on the M9 straps of its net whose centre lies under the pad: 345 points for the 27 VDD bumps and 330 for the 27 VSS
+bumps. ``scripts/bump_sources.py`` writes them into the power table of signoff/euphorbia_hiz.toml from the routed
+top's DEF, and ``make check-bumps`` fails when the table and the layout disagree.
 
 Currents
 ~~~~~~~~

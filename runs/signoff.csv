@@ -34,16 +34,16 @@ hiz_tile,bench_tests_per_cycle,512
 hiz_tile,bench_tile_missing_records_per_cycle,1
 hiz_tile,bench_two_cell_records_per_cycle,0.5
 hiz_tile,bench_two_cell_tile_cells_per_cycle,1
-hiz_tile,cell_area_um2,6751.84
-hiz_tile,core_area_um2,10504.6
-hiz_tile,die_area_um2,10727.1
+hiz_tile,cell_area_um2,6726.93
+hiz_tile,core_area_um2,9958.43
+hiz_tile,die_area_um2,10175.1
 hiz_tile,excepted_endpoints,16192
 hiz_tile,exceptions,13
-hiz_tile,hold_slack_ns,0.008106
+hiz_tile,hold_slack_ns,0.008029
 hiz_tile,max_delays_ns,1.428
 hiz_tile,period_ns,0.714
-hiz_tile,power_mw,8.64694
-hiz_tile,setup_slack_ns,0.009354
+hiz_tile,power_mw,8.62321
+hiz_tile,setup_slack_ns,0.010194
 hiz_tile,synth_cells,37500
 hiz_tile,timed_endpoints,36059
-hiz_tile,wire_length_um,206555
+hiz_tile,wire_length_um,207004

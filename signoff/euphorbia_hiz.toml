@@ -47,65 +47,66 @@ to_ns = "power_end_ns"
 corner = "SS"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 3.0
-# 16 um bumps on a 50 um array centred on the die, 9 columns by 6 rows from (37.816, 40.24), VDD where
+# 16 um bumps on a 50 um array centred on the die, 9 columns by 6 rows from (32.632, 37.000), VDD where
 # column plus row is even. Each bump feeds the M9 straps of its net under its pad, a point every 4 um.
+# Generated from the routed DEF by scripts/bump_sources.py; do not edit by hand.
 sources.VDD = [
-    ["M9", 42.87, 32.24], ["M9", 42.87, 36.24], ["M9", 42.87, 40.24], ["M9", 42.87, 44.24], ["M9", 42.87, 48.24], ["M9", 36.47, 32.24], ["M9", 36.47, 36.24], ["M9", 36.47, 40.24], ["M9", 36.47, 44.24], ["M9", 36.47, 48.24], ["M9", 30.07, 32.24], ["M9", 30.07, 36.24], ["M9", 30.07, 40.24], ["M9", 30.07, 44.24], ["M9", 30.07, 48.24],
-    ["M9", 42.87, 132.24], ["M9", 42.87, 136.24], ["M9", 42.87, 140.24], ["M9", 42.87, 144.24], ["M9", 42.87, 148.24], ["M9", 36.47, 132.24], ["M9", 36.47, 136.24], ["M9", 36.47, 140.24], ["M9", 36.47, 144.24], ["M9", 36.47, 148.24], ["M9", 30.07, 132.24], ["M9", 30.07, 136.24], ["M9", 30.07, 140.24], ["M9", 30.07, 144.24], ["M9", 30.07, 148.24],
-    ["M9", 42.87, 232.24], ["M9", 42.87, 236.24], ["M9", 42.87, 240.24], ["M9", 42.87, 244.24], ["M9", 42.87, 248.24], ["M9", 36.47, 232.24], ["M9", 36.47, 236.24], ["M9", 36.47, 240.24], ["M9", 36.47, 244.24], ["M9", 36.47, 248.24], ["M9", 30.07, 232.24], ["M9", 30.07, 236.24], ["M9", 30.07, 240.24], ["M9", 30.07, 244.24], ["M9", 30.07, 248.24],
-    ["M9", 94.07, 82.24], ["M9", 94.07, 86.24], ["M9", 94.07, 90.24], ["M9", 94.07, 94.24], ["M9", 94.07, 98.24], ["M9", 87.67, 82.24], ["M9", 87.67, 86.24], ["M9", 87.67, 90.24], ["M9", 87.67, 94.24], ["M9", 87.67, 98.24], ["M9", 81.27, 82.24], ["M9", 81.27, 86.24], ["M9", 81.27, 90.24], ["M9", 81.27, 94.24], ["M9", 81.27, 98.24],
-    ["M9", 94.07, 182.24], ["M9", 94.07, 186.24], ["M9", 94.07, 190.24], ["M9", 94.07, 194.24], ["M9", 94.07, 198.24], ["M9", 87.67, 182.24], ["M9", 87.67, 186.24], ["M9", 87.67, 190.24], ["M9", 87.67, 194.24], ["M9", 87.67, 198.24], ["M9", 81.27, 182.24], ["M9", 81.27, 186.24], ["M9", 81.27, 190.24], ["M9", 81.27, 194.24], ["M9", 81.27, 198.24],
-    ["M9", 94.07, 282.24], ["M9", 94.07, 286.24], ["M9", 94.07, 290.24], ["M9", 94.07, 294.24], ["M9", 94.07, 298.24], ["M9", 87.67, 282.24], ["M9", 87.67, 286.24], ["M9", 87.67, 290.24], ["M9", 87.67, 294.24], ["M9", 87.67, 298.24], ["M9", 81.27, 282.24], ["M9", 81.27, 286.24], ["M9", 81.27, 290.24], ["M9", 81.27, 294.24], ["M9", 81.27, 298.24],
-    ["M9", 145.27, 32.24], ["M9", 145.27, 36.24], ["M9", 145.27, 40.24], ["M9", 145.27, 44.24], ["M9", 145.27, 48.24], ["M9", 138.87, 32.24], ["M9", 138.87, 36.24], ["M9", 138.87, 40.24], ["M9", 138.87, 44.24], ["M9", 138.87, 48.24], ["M9", 132.47, 32.24], ["M9", 132.47, 36.24], ["M9", 132.47, 40.24], ["M9", 132.47, 44.24], ["M9", 132.47, 48.24],
-    ["M9", 145.27, 132.24], ["M9", 145.27, 136.24], ["M9", 145.27, 140.24], ["M9", 145.27, 144.24], ["M9", 145.27, 148.24], ["M9", 138.87, 132.24], ["M9", 138.87, 136.24], ["M9", 138.87, 140.24], ["M9", 138.87, 144.24], ["M9", 138.87, 148.24], ["M9", 132.47, 132.24], ["M9", 132.47, 136.24], ["M9", 132.47, 140.24], ["M9", 132.47, 144.24], ["M9", 132.47, 148.24],
-    ["M9", 145.27, 232.24], ["M9", 145.27, 236.24], ["M9", 145.27, 240.24], ["M9", 145.27, 244.24], ["M9", 145.27, 248.24], ["M9", 138.87, 232.24], ["M9", 138.87, 236.24], ["M9", 138.87, 240.24], ["M9", 138.87, 244.24], ["M9", 138.87, 248.24], ["M9", 132.47, 232.24], ["M9", 132.47, 236.24], ["M9", 132.47, 240.24], ["M9", 132.47, 244.24], ["M9", 132.47, 248.24],
-    ["M9", 190.07, 82.24], ["M9", 190.07, 86.24], ["M9", 190.07, 90.24], ["M9", 190.07, 94.24], ["M9", 190.07, 98.24], ["M9", 183.67, 82.24], ["M9", 183.67, 86.24], ["M9", 183.67, 90.24], ["M9", 183.67, 94.24], ["M9", 183.67, 98.24],
-    ["M9", 190.07, 182.24], ["M9", 190.07, 186.24], ["M9", 190.07, 190.24], ["M9", 190.07, 194.24], ["M9", 190.07, 198.24], ["M9", 183.67, 182.24], ["M9", 183.67, 186.24], ["M9", 183.67, 190.24], ["M9", 183.67, 194.24], ["M9", 183.67, 198.24],
-    ["M9", 190.07, 282.24], ["M9", 190.07, 286.24], ["M9", 190.07, 290.24], ["M9", 190.07, 294.24], ["M9", 190.07, 298.24], ["M9", 183.67, 282.24], ["M9", 183.67, 286.24], ["M9", 183.67, 290.24], ["M9", 183.67, 294.24], ["M9", 183.67, 298.24],
-    ["M9", 241.27, 32.24], ["M9", 241.27, 36.24], ["M9", 241.27, 40.24], ["M9", 241.27, 44.24], ["M9", 241.27, 48.24], ["M9", 234.87, 32.24], ["M9", 234.87, 36.24], ["M9", 234.87, 40.24], ["M9", 234.87, 44.24], ["M9", 234.87, 48.24],
-    ["M9", 241.27, 132.24], ["M9", 241.27, 136.24], ["M9", 241.27, 140.24], ["M9", 241.27, 144.24], ["M9", 241.27, 148.24], ["M9", 234.87, 132.24], ["M9", 234.87, 136.24], ["M9", 234.87, 140.24], ["M9", 234.87, 144.24], ["M9", 234.87, 148.24],
-    ["M9", 241.27, 232.24], ["M9", 241.27, 236.24], ["M9", 241.27, 240.24], ["M9", 241.27, 244.24], ["M9", 241.27, 248.24], ["M9", 234.87, 232.24], ["M9", 234.87, 236.24], ["M9", 234.87, 240.24], ["M9", 234.87, 244.24], ["M9", 234.87, 248.24],
-    ["M9", 292.47, 82.24], ["M9", 292.47, 86.24], ["M9", 292.47, 90.24], ["M9", 292.47, 94.24], ["M9", 292.47, 98.24], ["M9", 286.07, 82.24], ["M9", 286.07, 86.24], ["M9", 286.07, 90.24], ["M9", 286.07, 94.24], ["M9", 286.07, 98.24],
-    ["M9", 292.47, 182.24], ["M9", 292.47, 186.24], ["M9", 292.47, 190.24], ["M9", 292.47, 194.24], ["M9", 292.47, 198.24], ["M9", 286.07, 182.24], ["M9", 286.07, 186.24], ["M9", 286.07, 190.24], ["M9", 286.07, 194.24], ["M9", 286.07, 198.24],
-    ["M9", 292.47, 282.24], ["M9", 292.47, 286.24], ["M9", 292.47, 290.24], ["M9", 292.47, 294.24], ["M9", 292.47, 298.24], ["M9", 286.07, 282.24], ["M9", 286.07, 286.24], ["M9", 286.07, 290.24], ["M9", 286.07, 294.24], ["M9", 286.07, 298.24],
-    ["M9", 343.67, 32.24], ["M9", 343.67, 36.24], ["M9", 343.67, 40.24], ["M9", 343.67, 44.24], ["M9", 343.67, 48.24], ["M9", 337.27, 32.24], ["M9", 337.27, 36.24], ["M9", 337.27, 40.24], ["M9", 337.27, 44.24], ["M9", 337.27, 48.24], ["M9", 330.87, 32.24], ["M9", 330.87, 36.24], ["M9", 330.87, 40.24], ["M9", 330.87, 44.24], ["M9", 330.87, 48.24],
-    ["M9", 343.67, 132.24], ["M9", 343.67, 136.24], ["M9", 343.67, 140.24], ["M9", 343.67, 144.24], ["M9", 343.67, 148.24], ["M9", 337.27, 132.24], ["M9", 337.27, 136.24], ["M9", 337.27, 140.24], ["M9", 337.27, 144.24], ["M9", 337.27, 148.24], ["M9", 330.87, 132.24], ["M9", 330.87, 136.24], ["M9", 330.87, 140.24], ["M9", 330.87, 144.24], ["M9", 330.87, 148.24],
-    ["M9", 343.67, 232.24], ["M9", 343.67, 236.24], ["M9", 343.67, 240.24], ["M9", 343.67, 244.24], ["M9", 343.67, 248.24], ["M9", 337.27, 232.24], ["M9", 337.27, 236.24], ["M9", 337.27, 240.24], ["M9", 337.27, 244.24], ["M9", 337.27, 248.24], ["M9", 330.87, 232.24], ["M9", 330.87, 236.24], ["M9", 330.87, 240.24], ["M9", 330.87, 244.24], ["M9", 330.87, 248.24],
-    ["M9", 394.87, 82.24], ["M9", 394.87, 86.24], ["M9", 394.87, 90.24], ["M9", 394.87, 94.24], ["M9", 394.87, 98.24], ["M9", 388.47, 82.24], ["M9", 388.47, 86.24], ["M9", 388.47, 90.24], ["M9", 388.47, 94.24], ["M9", 388.47, 98.24], ["M9", 382.07, 82.24], ["M9", 382.07, 86.24], ["M9", 382.07, 90.24], ["M9", 382.07, 94.24], ["M9", 382.07, 98.24],
-    ["M9", 394.87, 182.24], ["M9", 394.87, 186.24], ["M9", 394.87, 190.24], ["M9", 394.87, 194.24], ["M9", 394.87, 198.24], ["M9", 388.47, 182.24], ["M9", 388.47, 186.24], ["M9", 388.47, 190.24], ["M9", 388.47, 194.24], ["M9", 388.47, 198.24], ["M9", 382.07, 182.24], ["M9", 382.07, 186.24], ["M9", 382.07, 190.24], ["M9", 382.07, 194.24], ["M9", 382.07, 198.24],
-    ["M9", 394.87, 282.24], ["M9", 394.87, 286.24], ["M9", 394.87, 290.24], ["M9", 394.87, 294.24], ["M9", 394.87, 298.24], ["M9", 388.47, 282.24], ["M9", 388.47, 286.24], ["M9", 388.47, 290.24], ["M9", 388.47, 294.24], ["M9", 388.47, 298.24], ["M9", 382.07, 282.24], ["M9", 382.07, 286.24], ["M9", 382.07, 290.24], ["M9", 382.07, 294.24], ["M9", 382.07, 298.24],
-    ["M9", 439.67, 32.24], ["M9", 439.67, 36.24], ["M9", 439.67, 40.24], ["M9", 439.67, 44.24], ["M9", 439.67, 48.24], ["M9", 433.27, 32.24], ["M9", 433.27, 36.24], ["M9", 433.27, 40.24], ["M9", 433.27, 44.24], ["M9", 433.27, 48.24],
-    ["M9", 439.67, 132.24], ["M9", 439.67, 136.24], ["M9", 439.67, 140.24], ["M9", 439.67, 144.24], ["M9", 439.67, 148.24], ["M9", 433.27, 132.24], ["M9", 433.27, 136.24], ["M9", 433.27, 140.24], ["M9", 433.27, 144.24], ["M9", 433.27, 148.24],
-    ["M9", 439.67, 232.24], ["M9", 439.67, 236.24], ["M9", 439.67, 240.24], ["M9", 439.67, 244.24], ["M9", 439.67, 248.24], ["M9", 433.27, 232.24], ["M9", 433.27, 236.24], ["M9", 433.27, 240.24], ["M9", 433.27, 244.24], ["M9", 433.27, 248.24],
+    ["M9", 36.47, 29.0], ["M9", 36.47, 33.0], ["M9", 36.47, 37.0], ["M9", 36.47, 41.0], ["M9", 36.47, 45.0], ["M9", 30.07, 29.0], ["M9", 30.07, 33.0], ["M9", 30.07, 37.0], ["M9", 30.07, 41.0], ["M9", 30.07, 45.0],
+    ["M9", 36.47, 129.0], ["M9", 36.47, 133.0], ["M9", 36.47, 137.0], ["M9", 36.47, 141.0], ["M9", 36.47, 145.0], ["M9", 30.07, 129.0], ["M9", 30.07, 133.0], ["M9", 30.07, 137.0], ["M9", 30.07, 141.0], ["M9", 30.07, 145.0],
+    ["M9", 36.47, 229.0], ["M9", 36.47, 233.0], ["M9", 36.47, 237.0], ["M9", 36.47, 241.0], ["M9", 36.47, 245.0], ["M9", 30.07, 229.0], ["M9", 30.07, 233.0], ["M9", 30.07, 237.0], ["M9", 30.07, 241.0], ["M9", 30.07, 245.0],
+    ["M9", 87.67, 79.0], ["M9", 87.67, 83.0], ["M9", 87.67, 87.0], ["M9", 87.67, 91.0], ["M9", 87.67, 95.0], ["M9", 81.27, 79.0], ["M9", 81.27, 83.0], ["M9", 81.27, 87.0], ["M9", 81.27, 91.0], ["M9", 81.27, 95.0], ["M9", 74.87, 79.0], ["M9", 74.87, 83.0], ["M9", 74.87, 87.0], ["M9", 74.87, 91.0], ["M9", 74.87, 95.0],
+    ["M9", 87.67, 179.0], ["M9", 87.67, 183.0], ["M9", 87.67, 187.0], ["M9", 87.67, 191.0], ["M9", 87.67, 195.0], ["M9", 81.27, 179.0], ["M9", 81.27, 183.0], ["M9", 81.27, 187.0], ["M9", 81.27, 191.0], ["M9", 81.27, 195.0], ["M9", 74.87, 179.0], ["M9", 74.87, 183.0], ["M9", 74.87, 187.0], ["M9", 74.87, 191.0], ["M9", 74.87, 195.0],
+    ["M9", 87.67, 279.0], ["M9", 87.67, 283.0], ["M9", 87.67, 287.0], ["M9", 87.67, 291.0], ["M9", 87.67, 295.0], ["M9", 81.27, 279.0], ["M9", 81.27, 283.0], ["M9", 81.27, 287.0], ["M9", 81.27, 291.0], ["M9", 81.27, 295.0], ["M9", 74.87, 279.0], ["M9", 74.87, 283.0], ["M9", 74.87, 287.0], ["M9", 74.87, 291.0], ["M9", 74.87, 295.0],
+    ["M9", 138.87, 29.0], ["M9", 138.87, 33.0], ["M9", 138.87, 37.0], ["M9", 138.87, 41.0], ["M9", 138.87, 45.0], ["M9", 132.47, 29.0], ["M9", 132.47, 33.0], ["M9", 132.47, 37.0], ["M9", 132.47, 41.0], ["M9", 132.47, 45.0], ["M9", 126.07, 29.0], ["M9", 126.07, 33.0], ["M9", 126.07, 37.0], ["M9", 126.07, 41.0], ["M9", 126.07, 45.0],
+    ["M9", 138.87, 129.0], ["M9", 138.87, 133.0], ["M9", 138.87, 137.0], ["M9", 138.87, 141.0], ["M9", 138.87, 145.0], ["M9", 132.47, 129.0], ["M9", 132.47, 133.0], ["M9", 132.47, 137.0], ["M9", 132.47, 141.0], ["M9", 132.47, 145.0], ["M9", 126.07, 129.0], ["M9", 126.07, 133.0], ["M9", 126.07, 137.0], ["M9", 126.07, 141.0], ["M9", 126.07, 145.0],
+    ["M9", 138.87, 229.0], ["M9", 138.87, 233.0], ["M9", 138.87, 237.0], ["M9", 138.87, 241.0], ["M9", 138.87, 245.0], ["M9", 132.47, 229.0], ["M9", 132.47, 233.0], ["M9", 132.47, 237.0], ["M9", 132.47, 241.0], ["M9", 132.47, 245.0], ["M9", 126.07, 229.0], ["M9", 126.07, 233.0], ["M9", 126.07, 237.0], ["M9", 126.07, 241.0], ["M9", 126.07, 245.0],
+    ["M9", 190.07, 79.0], ["M9", 190.07, 83.0], ["M9", 190.07, 87.0], ["M9", 190.07, 91.0], ["M9", 190.07, 95.0], ["M9", 183.67, 79.0], ["M9", 183.67, 83.0], ["M9", 183.67, 87.0], ["M9", 183.67, 91.0], ["M9", 183.67, 95.0], ["M9", 177.27, 79.0], ["M9", 177.27, 83.0], ["M9", 177.27, 87.0], ["M9", 177.27, 91.0], ["M9", 177.27, 95.0],
+    ["M9", 190.07, 179.0], ["M9", 190.07, 183.0], ["M9", 190.07, 187.0], ["M9", 190.07, 191.0], ["M9", 190.07, 195.0], ["M9", 183.67, 179.0], ["M9", 183.67, 183.0], ["M9", 183.67, 187.0], ["M9", 183.67, 191.0], ["M9", 183.67, 195.0], ["M9", 177.27, 179.0], ["M9", 177.27, 183.0], ["M9", 177.27, 187.0], ["M9", 177.27, 191.0], ["M9", 177.27, 195.0],
+    ["M9", 190.07, 279.0], ["M9", 190.07, 283.0], ["M9", 190.07, 287.0], ["M9", 190.07, 291.0], ["M9", 190.07, 295.0], ["M9", 183.67, 279.0], ["M9", 183.67, 283.0], ["M9", 183.67, 287.0], ["M9", 183.67, 291.0], ["M9", 183.67, 295.0], ["M9", 177.27, 279.0], ["M9", 177.27, 283.0], ["M9", 177.27, 287.0], ["M9", 177.27, 291.0], ["M9", 177.27, 295.0],
+    ["M9", 234.87, 29.0], ["M9", 234.87, 33.0], ["M9", 234.87, 37.0], ["M9", 234.87, 41.0], ["M9", 234.87, 45.0], ["M9", 228.47, 29.0], ["M9", 228.47, 33.0], ["M9", 228.47, 37.0], ["M9", 228.47, 41.0], ["M9", 228.47, 45.0],
+    ["M9", 234.87, 129.0], ["M9", 234.87, 133.0], ["M9", 234.87, 137.0], ["M9", 234.87, 141.0], ["M9", 234.87, 145.0], ["M9", 228.47, 129.0], ["M9", 228.47, 133.0], ["M9", 228.47, 137.0], ["M9", 228.47, 141.0], ["M9", 228.47, 145.0],
+    ["M9", 234.87, 229.0], ["M9", 234.87, 233.0], ["M9", 234.87, 237.0], ["M9", 234.87, 241.0], ["M9", 234.87, 245.0], ["M9", 228.47, 229.0], ["M9", 228.47, 233.0], ["M9", 228.47, 237.0], ["M9", 228.47, 241.0], ["M9", 228.47, 245.0],
+    ["M9", 286.07, 79.0], ["M9", 286.07, 83.0], ["M9", 286.07, 87.0], ["M9", 286.07, 91.0], ["M9", 286.07, 95.0], ["M9", 279.67, 79.0], ["M9", 279.67, 83.0], ["M9", 279.67, 87.0], ["M9", 279.67, 91.0], ["M9", 279.67, 95.0],
+    ["M9", 286.07, 179.0], ["M9", 286.07, 183.0], ["M9", 286.07, 187.0], ["M9", 286.07, 191.0], ["M9", 286.07, 195.0], ["M9", 279.67, 179.0], ["M9", 279.67, 183.0], ["M9", 279.67, 187.0], ["M9", 279.67, 191.0], ["M9", 279.67, 195.0],
+    ["M9", 286.07, 279.0], ["M9", 286.07, 283.0], ["M9", 286.07, 287.0], ["M9", 286.07, 291.0], ["M9", 286.07, 295.0], ["M9", 279.67, 279.0], ["M9", 279.67, 283.0], ["M9", 279.67, 287.0], ["M9", 279.67, 291.0], ["M9", 279.67, 295.0],
+    ["M9", 337.27, 29.0], ["M9", 337.27, 33.0], ["M9", 337.27, 37.0], ["M9", 337.27, 41.0], ["M9", 337.27, 45.0], ["M9", 330.87, 29.0], ["M9", 330.87, 33.0], ["M9", 330.87, 37.0], ["M9", 330.87, 41.0], ["M9", 330.87, 45.0],
+    ["M9", 337.27, 129.0], ["M9", 337.27, 133.0], ["M9", 337.27, 137.0], ["M9", 337.27, 141.0], ["M9", 337.27, 145.0], ["M9", 330.87, 129.0], ["M9", 330.87, 133.0], ["M9", 330.87, 137.0], ["M9", 330.87, 141.0], ["M9", 330.87, 145.0],
+    ["M9", 337.27, 229.0], ["M9", 337.27, 233.0], ["M9", 337.27, 237.0], ["M9", 337.27, 241.0], ["M9", 337.27, 245.0], ["M9", 330.87, 229.0], ["M9", 330.87, 233.0], ["M9", 330.87, 237.0], ["M9", 330.87, 241.0], ["M9", 330.87, 245.0],
+    ["M9", 388.47, 79.0], ["M9", 388.47, 83.0], ["M9", 388.47, 87.0], ["M9", 388.47, 91.0], ["M9", 388.47, 95.0], ["M9", 382.07, 79.0], ["M9", 382.07, 83.0], ["M9", 382.07, 87.0], ["M9", 382.07, 91.0], ["M9", 382.07, 95.0], ["M9", 375.67, 79.0], ["M9", 375.67, 83.0], ["M9", 375.67, 87.0], ["M9", 375.67, 91.0], ["M9", 375.67, 95.0],
+    ["M9", 388.47, 179.0], ["M9", 388.47, 183.0], ["M9", 388.47, 187.0], ["M9", 388.47, 191.0], ["M9", 388.47, 195.0], ["M9", 382.07, 179.0], ["M9", 382.07, 183.0], ["M9", 382.07, 187.0], ["M9", 382.07, 191.0], ["M9", 382.07, 195.0], ["M9", 375.67, 179.0], ["M9", 375.67, 183.0], ["M9", 375.67, 187.0], ["M9", 375.67, 191.0], ["M9", 375.67, 195.0],
+    ["M9", 388.47, 279.0], ["M9", 388.47, 283.0], ["M9", 388.47, 287.0], ["M9", 388.47, 291.0], ["M9", 388.47, 295.0], ["M9", 382.07, 279.0], ["M9", 382.07, 283.0], ["M9", 382.07, 287.0], ["M9", 382.07, 291.0], ["M9", 382.07, 295.0], ["M9", 375.67, 279.0], ["M9", 375.67, 283.0], ["M9", 375.67, 287.0], ["M9", 375.67, 291.0], ["M9", 375.67, 295.0],
+    ["M9", 439.67, 29.0], ["M9", 439.67, 33.0], ["M9", 439.67, 37.0], ["M9", 439.67, 41.0], ["M9", 439.67, 45.0], ["M9", 433.27, 29.0], ["M9", 433.27, 33.0], ["M9", 433.27, 37.0], ["M9", 433.27, 41.0], ["M9", 433.27, 45.0], ["M9", 426.87, 29.0], ["M9", 426.87, 33.0], ["M9", 426.87, 37.0], ["M9", 426.87, 41.0], ["M9", 426.87, 45.0],
+    ["M9", 439.67, 129.0], ["M9", 439.67, 133.0], ["M9", 439.67, 137.0], ["M9", 439.67, 141.0], ["M9", 439.67, 145.0], ["M9", 433.27, 129.0], ["M9", 433.27, 133.0], ["M9", 433.27, 137.0], ["M9", 433.27, 141.0], ["M9", 433.27, 145.0], ["M9", 426.87, 129.0], ["M9", 426.87, 133.0], ["M9", 426.87, 137.0], ["M9", 426.87, 141.0], ["M9", 426.87, 145.0],
+    ["M9", 439.67, 229.0], ["M9", 439.67, 233.0], ["M9", 439.67, 237.0], ["M9", 439.67, 241.0], ["M9", 439.67, 245.0], ["M9", 433.27, 229.0], ["M9", 433.27, 233.0], ["M9", 433.27, 237.0], ["M9", 433.27, 241.0], ["M9", 433.27, 245.0], ["M9", 426.87, 229.0], ["M9", 426.87, 233.0], ["M9", 426.87, 237.0], ["M9", 426.87, 241.0], ["M9", 426.87, 245.0],
 ]
 sources.VSS = [
-    ["M9", 39.67, 82.24], ["M9", 39.67, 86.24], ["M9", 39.67, 90.24], ["M9", 39.67, 94.24], ["M9", 39.67, 98.24], ["M9", 33.27, 82.24], ["M9", 33.27, 86.24], ["M9", 33.27, 90.24], ["M9", 33.27, 94.24], ["M9", 33.27, 98.24],
-    ["M9", 39.67, 182.24], ["M9", 39.67, 186.24], ["M9", 39.67, 190.24], ["M9", 39.67, 194.24], ["M9", 39.67, 198.24], ["M9", 33.27, 182.24], ["M9", 33.27, 186.24], ["M9", 33.27, 190.24], ["M9", 33.27, 194.24], ["M9", 33.27, 198.24],
-    ["M9", 39.67, 282.24], ["M9", 39.67, 286.24], ["M9", 39.67, 290.24], ["M9", 39.67, 294.24], ["M9", 39.67, 298.24], ["M9", 33.27, 282.24], ["M9", 33.27, 286.24], ["M9", 33.27, 290.24], ["M9", 33.27, 294.24], ["M9", 33.27, 298.24],
-    ["M9", 90.87, 32.24], ["M9", 90.87, 36.24], ["M9", 90.87, 40.24], ["M9", 90.87, 44.24], ["M9", 90.87, 48.24], ["M9", 84.47, 32.24], ["M9", 84.47, 36.24], ["M9", 84.47, 40.24], ["M9", 84.47, 44.24], ["M9", 84.47, 48.24],
-    ["M9", 90.87, 132.24], ["M9", 90.87, 136.24], ["M9", 90.87, 140.24], ["M9", 90.87, 144.24], ["M9", 90.87, 148.24], ["M9", 84.47, 132.24], ["M9", 84.47, 136.24], ["M9", 84.47, 140.24], ["M9", 84.47, 144.24], ["M9", 84.47, 148.24],
-    ["M9", 90.87, 232.24], ["M9", 90.87, 236.24], ["M9", 90.87, 240.24], ["M9", 90.87, 244.24], ["M9", 90.87, 248.24], ["M9", 84.47, 232.24], ["M9", 84.47, 236.24], ["M9", 84.47, 240.24], ["M9", 84.47, 244.24], ["M9", 84.47, 248.24],
-    ["M9", 142.07, 82.24], ["M9", 142.07, 86.24], ["M9", 142.07, 90.24], ["M9", 142.07, 94.24], ["M9", 142.07, 98.24], ["M9", 135.67, 82.24], ["M9", 135.67, 86.24], ["M9", 135.67, 90.24], ["M9", 135.67, 94.24], ["M9", 135.67, 98.24],
-    ["M9", 142.07, 182.24], ["M9", 142.07, 186.24], ["M9", 142.07, 190.24], ["M9", 142.07, 194.24], ["M9", 142.07, 198.24], ["M9", 135.67, 182.24], ["M9", 135.67, 186.24], ["M9", 135.67, 190.24], ["M9", 135.67, 194.24], ["M9", 135.67, 198.24],
-    ["M9", 142.07, 282.24], ["M9", 142.07, 286.24], ["M9", 142.07, 290.24], ["M9", 142.07, 294.24], ["M9", 142.07, 298.24], ["M9", 135.67, 282.24], ["M9", 135.67, 286.24], ["M9", 135.67, 290.24], ["M9", 135.67, 294.24], ["M9", 135.67, 298.24],
-    ["M9", 193.27, 32.24], ["M9", 193.27, 36.24], ["M9", 193.27, 40.24], ["M9", 193.27, 44.24], ["M9", 193.27, 48.24], ["M9", 186.87, 32.24], ["M9", 186.87, 36.24], ["M9", 186.87, 40.24], ["M9", 186.87, 44.24], ["M9", 186.87, 48.24], ["M9", 180.47, 32.24], ["M9", 180.47, 36.24], ["M9", 180.47, 40.24], ["M9", 180.47, 44.24], ["M9", 180.47, 48.24],
-    ["M9", 193.27, 132.24], ["M9", 193.27, 136.24], ["M9", 193.27, 140.24], ["M9", 193.27, 144.24], ["M9", 193.27, 148.24], ["M9", 186.87, 132.24], ["M9", 186.87, 136.24], ["M9", 186.87, 140.24], ["M9", 186.87, 144.24], ["M9", 186.87, 148.24], ["M9", 180.47, 132.24], ["M9", 180.47, 136.24], ["M9", 180.47, 140.24], ["M9", 180.47, 144.24], ["M9", 180.47, 148.24],
-    ["M9", 193.27, 232.24], ["M9", 193.27, 236.24], ["M9", 193.27, 240.24], ["M9", 193.27, 244.24], ["M9", 193.27, 248.24], ["M9", 186.87, 232.24], ["M9", 186.87, 236.24], ["M9", 186.87, 240.24], ["M9", 186.87, 244.24], ["M9", 186.87, 248.24], ["M9", 180.47, 232.24], ["M9", 180.47, 236.24], ["M9", 180.47, 240.24], ["M9", 180.47, 244.24], ["M9", 180.47, 248.24],
-    ["M9", 244.47, 82.24], ["M9", 244.47, 86.24], ["M9", 244.47, 90.24], ["M9", 244.47, 94.24], ["M9", 244.47, 98.24], ["M9", 238.07, 82.24], ["M9", 238.07, 86.24], ["M9", 238.07, 90.24], ["M9", 238.07, 94.24], ["M9", 238.07, 98.24], ["M9", 231.67, 82.24], ["M9", 231.67, 86.24], ["M9", 231.67, 90.24], ["M9", 231.67, 94.24], ["M9", 231.67, 98.24],
-    ["M9", 244.47, 182.24], ["M9", 244.47, 186.24], ["M9", 244.47, 190.24], ["M9", 244.47, 194.24], ["M9", 244.47, 198.24], ["M9", 238.07, 182.24], ["M9", 238.07, 186.24], ["M9", 238.07, 190.24], ["M9", 238.07, 194.24], ["M9", 238.07, 198.24], ["M9", 231.67, 182.24], ["M9", 231.67, 186.24], ["M9", 231.67, 190.24], ["M9", 231.67, 194.24], ["M9", 231.67, 198.24],
-    ["M9", 244.47, 282.24], ["M9", 244.47, 286.24], ["M9", 244.47, 290.24], ["M9", 244.47, 294.24], ["M9", 244.47, 298.24], ["M9", 238.07, 282.24], ["M9", 238.07, 286.24], ["M9", 238.07, 290.24], ["M9", 238.07, 294.24], ["M9", 238.07, 298.24], ["M9", 231.67, 282.24], ["M9", 231.67, 286.24], ["M9", 231.67, 290.24], ["M9", 231.67, 294.24], ["M9", 231.67, 298.24],
-    ["M9", 295.67, 32.24], ["M9", 295.67, 36.24], ["M9", 295.67, 40.24], ["M9", 295.67, 44.24], ["M9", 295.67, 48.24], ["M9", 289.27, 32.24], ["M9", 289.27, 36.24], ["M9", 289.27, 40.24], ["M9", 289.27, 44.24], ["M9", 289.27, 48.24], ["M9", 282.87, 32.24], ["M9", 282.87, 36.24], ["M9", 282.87, 40.24], ["M9", 282.87, 44.24], ["M9", 282.87, 48.24],
-    ["M9", 295.67, 132.24], ["M9", 295.67, 136.24], ["M9", 295.67, 140.24], ["M9", 295.67, 144.24], ["M9", 295.67, 148.24], ["M9", 289.27, 132.24], ["M9", 289.27, 136.24], ["M9", 289.27, 140.24], ["M9", 289.27, 144.24], ["M9", 289.27, 148.24], ["M9", 282.87, 132.24], ["M9", 282.87, 136.24], ["M9", 282.87, 140.24], ["M9", 282.87, 144.24], ["M9", 282.87, 148.24],
-    ["M9", 295.67, 232.24], ["M9", 295.67, 236.24], ["M9", 295.67, 240.24], ["M9", 295.67, 244.24], ["M9", 295.67, 248.24], ["M9", 289.27, 232.24], ["M9", 289.27, 236.24], ["M9", 289.27, 240.24], ["M9", 289.27, 244.24], ["M9", 289.27, 248.24], ["M9", 282.87, 232.24], ["M9", 282.87, 236.24], ["M9", 282.87, 240.24], ["M9", 282.87, 244.24], ["M9", 282.87, 248.24],
-    ["M9", 340.47, 82.24], ["M9", 340.47, 86.24], ["M9", 340.47, 90.24], ["M9", 340.47, 94.24], ["M9", 340.47, 98.24], ["M9", 334.07, 82.24], ["M9", 334.07, 86.24], ["M9", 334.07, 90.24], ["M9", 334.07, 94.24], ["M9", 334.07, 98.24],
-    ["M9", 340.47, 182.24], ["M9", 340.47, 186.24], ["M9", 340.47, 190.24], ["M9", 340.47, 194.24], ["M9", 340.47, 198.24], ["M9", 334.07, 182.24], ["M9", 334.07, 186.24], ["M9", 334.07, 190.24], ["M9", 334.07, 194.24], ["M9", 334.07, 198.24],
-    ["M9", 340.47, 282.24], ["M9", 340.47, 286.24], ["M9", 340.47, 290.24], ["M9", 340.47, 294.24], ["M9", 340.47, 298.24], ["M9", 334.07, 282.24], ["M9", 334.07, 286.24], ["M9", 334.07, 290.24], ["M9", 334.07, 294.24], ["M9", 334.07, 298.24],
-    ["M9", 391.67, 32.24], ["M9", 391.67, 36.24], ["M9", 391.67, 40.24], ["M9", 391.67, 44.24], ["M9", 391.67, 48.24], ["M9", 385.27, 32.24], ["M9", 385.27, 36.24], ["M9", 385.27, 40.24], ["M9", 385.27, 44.24], ["M9", 385.27, 48.24],
-    ["M9", 391.67, 132.24], ["M9", 391.67, 136.24], ["M9", 391.67, 140.24], ["M9", 391.67, 144.24], ["M9", 391.67, 148.24], ["M9", 385.27, 132.24], ["M9", 385.27, 136.24], ["M9", 385.27, 140.24], ["M9", 385.27, 144.24], ["M9", 385.27, 148.24],
-    ["M9", 391.67, 232.24], ["M9", 391.67, 236.24], ["M9", 391.67, 240.24], ["M9", 391.67, 244.24], ["M9", 391.67, 248.24], ["M9", 385.27, 232.24], ["M9", 385.27, 236.24], ["M9", 385.27, 240.24], ["M9", 385.27, 244.24], ["M9", 385.27, 248.24],
-    ["M9", 442.87, 82.24], ["M9", 442.87, 86.24], ["M9", 442.87, 90.24], ["M9", 442.87, 94.24], ["M9", 442.87, 98.24], ["M9", 436.47, 82.24], ["M9", 436.47, 86.24], ["M9", 436.47, 90.24], ["M9", 436.47, 94.24], ["M9", 436.47, 98.24], ["M9", 430.07, 82.24], ["M9", 430.07, 86.24], ["M9", 430.07, 90.24], ["M9", 430.07, 94.24], ["M9", 430.07, 98.24],
-    ["M9", 442.87, 182.24], ["M9", 442.87, 186.24], ["M9", 442.87, 190.24], ["M9", 442.87, 194.24], ["M9", 442.87, 198.24], ["M9", 436.47, 182.24], ["M9", 436.47, 186.24], ["M9", 436.47, 190.24], ["M9", 436.47, 194.24], ["M9", 436.47, 198.24], ["M9", 430.07, 182.24], ["M9", 430.07, 186.24], ["M9", 430.07, 190.24], ["M9", 430.07, 194.24], ["M9", 430.07, 198.24],
-    ["M9", 442.87, 282.24], ["M9", 442.87, 286.24], ["M9", 442.87, 290.24], ["M9", 442.87, 294.24], ["M9", 442.87, 298.24], ["M9", 436.47, 282.24], ["M9", 436.47, 286.24], ["M9", 436.47, 290.24], ["M9", 436.47, 294.24], ["M9", 436.47, 298.24], ["M9", 430.07, 282.24], ["M9", 430.07, 286.24], ["M9", 430.07, 290.24], ["M9", 430.07, 294.24], ["M9", 430.07, 298.24],
+    ["M9", 39.67, 79.0], ["M9", 39.67, 83.0], ["M9", 39.67, 87.0], ["M9", 39.67, 91.0], ["M9", 39.67, 95.0], ["M9", 33.27, 79.0], ["M9", 33.27, 83.0], ["M9", 33.27, 87.0], ["M9", 33.27, 91.0], ["M9", 33.27, 95.0], ["M9", 26.87, 79.0], ["M9", 26.87, 83.0], ["M9", 26.87, 87.0], ["M9", 26.87, 91.0], ["M9", 26.87, 95.0],
+    ["M9", 39.67, 179.0], ["M9", 39.67, 183.0], ["M9", 39.67, 187.0], ["M9", 39.67, 191.0], ["M9", 39.67, 195.0], ["M9", 33.27, 179.0], ["M9", 33.27, 183.0], ["M9", 33.27, 187.0], ["M9", 33.27, 191.0], ["M9", 33.27, 195.0], ["M9", 26.87, 179.0], ["M9", 26.87, 183.0], ["M9", 26.87, 187.0], ["M9", 26.87, 191.0], ["M9", 26.87, 195.0],
+    ["M9", 39.67, 279.0], ["M9", 39.67, 283.0], ["M9", 39.67, 287.0], ["M9", 39.67, 291.0], ["M9", 39.67, 295.0], ["M9", 33.27, 279.0], ["M9", 33.27, 283.0], ["M9", 33.27, 287.0], ["M9", 33.27, 291.0], ["M9", 33.27, 295.0], ["M9", 26.87, 279.0], ["M9", 26.87, 283.0], ["M9", 26.87, 287.0], ["M9", 26.87, 291.0], ["M9", 26.87, 295.0],
+    ["M9", 84.47, 29.0], ["M9", 84.47, 33.0], ["M9", 84.47, 37.0], ["M9", 84.47, 41.0], ["M9", 84.47, 45.0], ["M9", 78.07, 29.0], ["M9", 78.07, 33.0], ["M9", 78.07, 37.0], ["M9", 78.07, 41.0], ["M9", 78.07, 45.0],
+    ["M9", 84.47, 129.0], ["M9", 84.47, 133.0], ["M9", 84.47, 137.0], ["M9", 84.47, 141.0], ["M9", 84.47, 145.0], ["M9", 78.07, 129.0], ["M9", 78.07, 133.0], ["M9", 78.07, 137.0], ["M9", 78.07, 141.0], ["M9", 78.07, 145.0],
+    ["M9", 84.47, 229.0], ["M9", 84.47, 233.0], ["M9", 84.47, 237.0], ["M9", 84.47, 241.0], ["M9", 84.47, 245.0], ["M9", 78.07, 229.0], ["M9", 78.07, 233.0], ["M9", 78.07, 237.0], ["M9", 78.07, 241.0], ["M9", 78.07, 245.0],
+    ["M9", 135.67, 79.0], ["M9", 135.67, 83.0], ["M9", 135.67, 87.0], ["M9", 135.67, 91.0], ["M9", 135.67, 95.0], ["M9", 129.27, 79.0], ["M9", 129.27, 83.0], ["M9", 129.27, 87.0], ["M9", 129.27, 91.0], ["M9", 129.27, 95.0],
+    ["M9", 135.67, 179.0], ["M9", 135.67, 183.0], ["M9", 135.67, 187.0], ["M9", 135.67, 191.0], ["M9", 135.67, 195.0], ["M9", 129.27, 179.0], ["M9", 129.27, 183.0], ["M9", 129.27, 187.0], ["M9", 129.27, 191.0], ["M9", 129.27, 195.0],
+    ["M9", 135.67, 279.0], ["M9", 135.67, 283.0], ["M9", 135.67, 287.0], ["M9", 135.67, 291.0], ["M9", 135.67, 295.0], ["M9", 129.27, 279.0], ["M9", 129.27, 283.0], ["M9", 129.27, 287.0], ["M9", 129.27, 291.0], ["M9", 129.27, 295.0],
+    ["M9", 186.87, 29.0], ["M9", 186.87, 33.0], ["M9", 186.87, 37.0], ["M9", 186.87, 41.0], ["M9", 186.87, 45.0], ["M9", 180.47, 29.0], ["M9", 180.47, 33.0], ["M9", 180.47, 37.0], ["M9", 180.47, 41.0], ["M9", 180.47, 45.0],
+    ["M9", 186.87, 129.0], ["M9", 186.87, 133.0], ["M9", 186.87, 137.0], ["M9", 186.87, 141.0], ["M9", 186.87, 145.0], ["M9", 180.47, 129.0], ["M9", 180.47, 133.0], ["M9", 180.47, 137.0], ["M9", 180.47, 141.0], ["M9", 180.47, 145.0],
+    ["M9", 186.87, 229.0], ["M9", 186.87, 233.0], ["M9", 186.87, 237.0], ["M9", 186.87, 241.0], ["M9", 186.87, 245.0], ["M9", 180.47, 229.0], ["M9", 180.47, 233.0], ["M9", 180.47, 237.0], ["M9", 180.47, 241.0], ["M9", 180.47, 245.0],
+    ["M9", 238.07, 79.0], ["M9", 238.07, 83.0], ["M9", 238.07, 87.0], ["M9", 238.07, 91.0], ["M9", 238.07, 95.0], ["M9", 231.67, 79.0], ["M9", 231.67, 83.0], ["M9", 231.67, 87.0], ["M9", 231.67, 91.0], ["M9", 231.67, 95.0], ["M9", 225.27, 79.0], ["M9", 225.27, 83.0], ["M9", 225.27, 87.0], ["M9", 225.27, 91.0], ["M9", 225.27, 95.0],
+    ["M9", 238.07, 179.0], ["M9", 238.07, 183.0], ["M9", 238.07, 187.0], ["M9", 238.07, 191.0], ["M9", 238.07, 195.0], ["M9", 231.67, 179.0], ["M9", 231.67, 183.0], ["M9", 231.67, 187.0], ["M9", 231.67, 191.0], ["M9", 231.67, 195.0], ["M9", 225.27, 179.0], ["M9", 225.27, 183.0], ["M9", 225.27, 187.0], ["M9", 225.27, 191.0], ["M9", 225.27, 195.0],
+    ["M9", 238.07, 279.0], ["M9", 238.07, 283.0], ["M9", 238.07, 287.0], ["M9", 238.07, 291.0], ["M9", 238.07, 295.0], ["M9", 231.67, 279.0], ["M9", 231.67, 283.0], ["M9", 231.67, 287.0], ["M9", 231.67, 291.0], ["M9", 231.67, 295.0], ["M9", 225.27, 279.0], ["M9", 225.27, 283.0], ["M9", 225.27, 287.0], ["M9", 225.27, 291.0], ["M9", 225.27, 295.0],
+    ["M9", 289.27, 29.0], ["M9", 289.27, 33.0], ["M9", 289.27, 37.0], ["M9", 289.27, 41.0], ["M9", 289.27, 45.0], ["M9", 282.87, 29.0], ["M9", 282.87, 33.0], ["M9", 282.87, 37.0], ["M9", 282.87, 41.0], ["M9", 282.87, 45.0], ["M9", 276.47, 29.0], ["M9", 276.47, 33.0], ["M9", 276.47, 37.0], ["M9", 276.47, 41.0], ["M9", 276.47, 45.0],
+    ["M9", 289.27, 129.0], ["M9", 289.27, 133.0], ["M9", 289.27, 137.0], ["M9", 289.27, 141.0], ["M9", 289.27, 145.0], ["M9", 282.87, 129.0], ["M9", 282.87, 133.0], ["M9", 282.87, 137.0], ["M9", 282.87, 141.0], ["M9", 282.87, 145.0], ["M9", 276.47, 129.0], ["M9", 276.47, 133.0], ["M9", 276.47, 137.0], ["M9", 276.47, 141.0], ["M9", 276.47, 145.0],
+    ["M9", 289.27, 229.0], ["M9", 289.27, 233.0], ["M9", 289.27, 237.0], ["M9", 289.27, 241.0], ["M9", 289.27, 245.0], ["M9", 282.87, 229.0], ["M9", 282.87, 233.0], ["M9", 282.87, 237.0], ["M9", 282.87, 241.0], ["M9", 282.87, 245.0], ["M9", 276.47, 229.0], ["M9", 276.47, 233.0], ["M9", 276.47, 237.0], ["M9", 276.47, 241.0], ["M9", 276.47, 245.0],
+    ["M9", 340.47, 79.0], ["M9", 340.47, 83.0], ["M9", 340.47, 87.0], ["M9", 340.47, 91.0], ["M9", 340.47, 95.0], ["M9", 334.07, 79.0], ["M9", 334.07, 83.0], ["M9", 334.07, 87.0], ["M9", 334.07, 91.0], ["M9", 334.07, 95.0], ["M9", 327.67, 79.0], ["M9", 327.67, 83.0], ["M9", 327.67, 87.0], ["M9", 327.67, 91.0], ["M9", 327.67, 95.0],
+    ["M9", 340.47, 179.0], ["M9", 340.47, 183.0], ["M9", 340.47, 187.0], ["M9", 340.47, 191.0], ["M9", 340.47, 195.0], ["M9", 334.07, 179.0], ["M9", 334.07, 183.0], ["M9", 334.07, 187.0], ["M9", 334.07, 191.0], ["M9", 334.07, 195.0], ["M9", 327.67, 179.0], ["M9", 327.67, 183.0], ["M9", 327.67, 187.0], ["M9", 327.67, 191.0], ["M9", 327.67, 195.0],
+    ["M9", 340.47, 279.0], ["M9", 340.47, 283.0], ["M9", 340.47, 287.0], ["M9", 340.47, 291.0], ["M9", 340.47, 295.0], ["M9", 334.07, 279.0], ["M9", 334.07, 283.0], ["M9", 334.07, 287.0], ["M9", 334.07, 291.0], ["M9", 334.07, 295.0], ["M9", 327.67, 279.0], ["M9", 327.67, 283.0], ["M9", 327.67, 287.0], ["M9", 327.67, 291.0], ["M9", 327.67, 295.0],
+    ["M9", 385.27, 29.0], ["M9", 385.27, 33.0], ["M9", 385.27, 37.0], ["M9", 385.27, 41.0], ["M9", 385.27, 45.0], ["M9", 378.87, 29.0], ["M9", 378.87, 33.0], ["M9", 378.87, 37.0], ["M9", 378.87, 41.0], ["M9", 378.87, 45.0],
+    ["M9", 385.27, 129.0], ["M9", 385.27, 133.0], ["M9", 385.27, 137.0], ["M9", 385.27, 141.0], ["M9", 385.27, 145.0], ["M9", 378.87, 129.0], ["M9", 378.87, 133.0], ["M9", 378.87, 137.0], ["M9", 378.87, 141.0], ["M9", 378.87, 145.0],
+    ["M9", 385.27, 229.0], ["M9", 385.27, 233.0], ["M9", 385.27, 237.0], ["M9", 385.27, 241.0], ["M9", 385.27, 245.0], ["M9", 378.87, 229.0], ["M9", 378.87, 233.0], ["M9", 378.87, 237.0], ["M9", 378.87, 241.0], ["M9", 378.87, 245.0],
+    ["M9", 436.47, 79.0], ["M9", 436.47, 83.0], ["M9", 436.47, 87.0], ["M9", 436.47, 91.0], ["M9", 436.47, 95.0], ["M9", 430.07, 79.0], ["M9", 430.07, 83.0], ["M9", 430.07, 87.0], ["M9", 430.07, 91.0], ["M9", 430.07, 95.0],
+    ["M9", 436.47, 179.0], ["M9", 436.47, 183.0], ["M9", 436.47, 187.0], ["M9", 436.47, 191.0], ["M9", 436.47, 195.0], ["M9", 430.07, 179.0], ["M9", 430.07, 183.0], ["M9", 430.07, 187.0], ["M9", 430.07, 191.0], ["M9", 430.07, 195.0],
+    ["M9", 436.47, 279.0], ["M9", 436.47, 283.0], ["M9", 436.47, 287.0], ["M9", 436.47, 291.0], ["M9", 436.47, 295.0], ["M9", 430.07, 279.0], ["M9", 430.07, 283.0], ["M9", 430.07, 287.0], ["M9", 430.07, 291.0], ["M9", 430.07, 295.0],
 ]
 
 # Test and reset ports, and the drivers and loads of every port
