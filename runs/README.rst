@@ -24,4 +24,10 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 008    euphorbia_hiz   sign-off      met        0          met         --        2,095      --           008-full-signoff.rst
 009    hiz_tile        sign-off      +9.4       0          +8.1        0         0          6,752        009-clean-signoff.rst
 009    euphorbia_hiz   sign-off      +30.9      0          +4.4        0         0          3,946        009-clean-signoff.rst
+010    hiz_tile        global route  -15.5      -136       +7.4        1         --         --           010-outline.rst
+010    hiz_tile        sign-off      +10.2      0          +8.0        1         0          6,727        010-outline.rst
+010A   euphorbia_hiz   global route  -35.2      -640       +9.0        --        --         --           010-outline.rst
+010B   euphorbia_hiz   routed        +6.1       0          +12.8       18        0          --           010-outline.rst
+010B   euphorbia_hiz   sign-off      +8.2       0          +12.5       --        --         --           010-outline.rst
+010C   euphorbia_hiz   sign-off      +23.8      0          +8.3        13        0          3,968        010-outline.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================

@@ -10,19 +10,19 @@ euphorbia_hiz,bench_tests_per_cycle,512
 euphorbia_hiz,bench_tile_missing_records_per_cycle,1
 euphorbia_hiz,bench_two_cell_records_per_cycle,0.5
 euphorbia_hiz,bench_two_cell_tile_cells_per_cycle,1
-euphorbia_hiz,cell_area_um2,3946.5
-euphorbia_hiz,core_area_um2,156752
-euphorbia_hiz,die_area_um2,157187
+euphorbia_hiz,cell_area_um2,3967.83
+euphorbia_hiz,core_area_um2,150320
+euphorbia_hiz,die_area_um2,150746
 euphorbia_hiz,excepted_endpoints,12728
 euphorbia_hiz,exceptions,29
-euphorbia_hiz,hold_slack_ns,0.004426
+euphorbia_hiz,hold_slack_ns,0.008326
 euphorbia_hiz,max_delays_ns,11.428
 euphorbia_hiz,period_ns,0.714
-euphorbia_hiz,power_mw,138.172
-euphorbia_hiz,setup_slack_ns,0.030874
-euphorbia_hiz,synth_cells,15846
+euphorbia_hiz,power_mw,138.288
+euphorbia_hiz,setup_slack_ns,0.023838
+euphorbia_hiz,synth_cells,15847
 euphorbia_hiz,timed_endpoints,33616
-euphorbia_hiz,wire_length_um,464102
+euphorbia_hiz,wire_length_um,450515
 hiz_tile,bench_cycles,49815
 hiz_tile,bench_dispatch_per_cycle,1
 hiz_tile,bench_multibin_dispatch_per_cycle,1
