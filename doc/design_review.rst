@@ -43,17 +43,17 @@ no.   severity  failing case                                     fix            
 7     medium    A 64-sample reduction in two stages needs six    The reduction is pipelined at about one tree    tile synthesis and placement runs in
                 tree levels of about 365 ps each in about        level a stage.                                  runs/
                 1,000 ps.
-8     medium    The tile outline set from synthesized area       The outline is set for 68% of the routed        tile placement run in runs/ and the
-                gives 86 to 99% utilization once the fixes,      design, confirmed by placement.                 floorplan check
-                scan and repair are in.
+8     medium    The tile outline set from synthesized area       The outline is set for 68% of the routed        routed floorplan check: 67.8%, and
+                gives 86 to 99% utilization once the fixes,      design, confirmed by placement.                 sign-off 67.9% on a 10,175 um2 die
+                scan and repair are in.                                                                          (runs/010)
 9     medium    A bank read as soon as a record is written       A bank is read only after its bin has been      bench ``bin_boundary``
                 sees a write and a read in one cycle on a        loaded completely.
                 single-port SRAM.
 10    low       A fixed 266 ps top share of the insertion        The top's share is 646 ps less the tile's       clock trees of both levels: insertion
-                delay cannot reach the far tiles from a west     measured insertion, and ``clk`` is placed       575.6 ps against 646, skew across levels
-                clock root.                                      where the tree to the tiles is shortest.        81.2 ps against 120 (clock report,
-                                                                                                                 runs/009)
-11    low       One source point per bump reads about 2.6% of    Each bump is given to sign-off as source        top IR of runs/009: 1.39% against
+                delay cannot reach the far tiles from a west     measured insertion, and ``clk`` is placed       538.1 ps against 646, skew across levels
+                clock root.                                      where the tree to the tiles is shortest.        68.7 ps against 120 (clock report,
+                                                                                                                 runs/010)
+11    low       One source point per bump reads about 2.6% of    Each bump is given to sign-off as source        top IR of runs/010: 1.41% against
                 top IR drop against a 1.8% share.                points over its pad, with dense M8 and M9       1.8%, map in the specification (Power
                                                                  straps.                                         grid)
 ====  ========  ===============================================  ==============================================  ======================================

@@ -560,19 +560,20 @@ Results
 
 Figures are sign-off's at the slow corner and the virus run's power. The top's figure at a tile is the worst drop that
 its map gives at the eight tiles. "Before" and "after" are the first grids and the present ones, measured in
-runs/007; "present" is the whole sign-off run of runs/009, after the spine's via stacks were cut to seven rows of cuts
-to meet the M6 width rule, which raised the top's worst drop at the mask SRAMs by a fifth to a quarter.
+runs/007 on the earlier outline; "present" is the whole sign-off runs of runs/010 at the specified outline, with the
+spine's via stacks cut to seven rows of cuts to meet the M6 width rule (which raised the top's worst drop at the mask
+SRAMs by a fifth to a quarter in runs/009) and the tile 5% smaller at the same current.
 
 ==========================  ==========  ==========  ==========  ==========  ===========  ===========
 drop (% of 0.63 V)          VDD before  VSS before  VDD after   VSS after   VDD present  VSS present
 ==========================  ==========  ==========  ==========  ==========  ===========  ===========
-tile                        1.058       1.052       0.502       0.539       0.434        0.473
-top, worst                  5.993       4.894       1.049       1.149       1.319        1.394
-top, at a tile              0.829       0.572       0.444       0.427       0.401        0.367
-tile and top at 1.25 times  2.358       2.030       1.159       1.208       1.044        1.050
+tile                        1.058       1.052       0.502       0.539       0.412        0.394
+top, worst                  5.993       4.894       1.049       1.149       1.405        1.368
+top, at a tile              0.829       0.572       0.444       0.427       0.386        0.406
+tile and top at 1.25 times  2.358       2.030       1.159       1.208       0.997        0.999
 ==========================  ==========  ==========  ==========  ==========  ===========  ===========
 
-Adding the top's worst drop instead of its drop at the tiles gives 2.19% and 2.33% at 1.25 times virus power, still
+Adding the top's worst drop instead of its drop at the tiles gives 2.27% and 2.20% at 1.25 times virus power, still
 under 3%.
 
 The own check scripts/ir_sum.py reads the sign-off output folders of the tile and the top, scales both to 1.25 times
@@ -581,12 +582,12 @@ exceeds 3% on a rail::
 
     scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz
 
-The maps give the drop of each rail from the voltage files of the runs/009 sign-off runs, VDD on the left and VSS on
+The maps give the drop of each rail from the voltage files of the runs/010 sign-off runs, VDD on the left and VSS on
 the right, from 0 (dark blue) to the worst drop of either rail (red), with the tiles grey at the top, where no cell
 pin of its own lies. They are drawn by scripts/ir_map.py (``--die`` with the level's die in um)::
 
-    scripts/ir_map.py build/signoff/hiz_tile --die 103.46 103.68 --step 1 --zoom 3 --out doc/images/tile_ir.png
-    scripts/ir_map.py build/signoff/euphorbia_hiz --die 475.63 330.48 --step 2 --zoom 2 --out doc/images/top_ir.png
+    scripts/ir_map.py build/signoff/hiz_tile --die 100.764 100.98 --step 1 --zoom 3 --out doc/images/tile_ir.png
+    scripts/ir_map.py build/signoff/euphorbia_hiz --die 465.264 324.0 --step 2 --zoom 2 --out doc/images/top_ir.png
 
 .. image:: images/tile_ir.png
 .. image:: images/top_ir.png
