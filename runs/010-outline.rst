@@ -27,17 +27,17 @@ Tile runs
 
 Each stage was judged before the next: placement and global route against runs/009, then detailed routing.
 
-============================  =================  =================  ==============================================
-figure                        runs/009           this run           note
-============================  =================  =================  ==============================================
-utilization after placement   61.7%              65.3%              flow's figure over the whole core
-placed setup (flow, SS)       +13.3 ps           +16.7 ps
-setup after the tree          +6.4 ps            +15.4 ps
-global route, before repair   -2.8 ps, -14.1 ps  +17.2 ps, -20.3 ps  setup, hold
-global route, after repair    -11.3 ps, +5.6 ps  -15.5 ps, +7.4 ps   1,445 hold buffers (1,397); plain tables
-detailed route (flow)         +5.3 ps, +8.2 ps   +5.7 ps, +8.1 ps    0 router violations, antennas, unrouted nets
-sign-off setup, hold          +9.4 ps, +8.1 ps   +10.2 ps, +8.0 ps   whole run
-============================  =================  =================  ==============================================
+============================  ====================  ====================  ==============================================
+figure                        runs/009              this run              note
+============================  ====================  ====================  ==============================================
+utilization after placement   61.7%                 65.3%                 flow's figure over the whole core
+placed setup (flow, SS)       +13.3 ps              +16.7 ps
+setup after the tree          +6.4 ps               +15.4 ps
+global route, before repair   -2.8 ps, -14.1 ps     +17.2 ps, -20.3 ps    setup, hold
+global route, after repair    -11.3 ps, +5.6 ps     -15.5 ps, +7.4 ps     1,445 hold buffers (1,392); plain tables
+detailed route (flow)         +5.3 ps, +8.2 ps      +5.7 ps, +8.1 ps      0 router violations, antennas, unrouted nets
+sign-off setup, hold          +9.4 ps, +8.1 ps      +10.2 ps, +8.0 ps     whole run
+============================  ====================  ====================  ==============================================
 
 The global routes had no overflow before repair and one track on one gcell edge after it; detailed routing ended
 with no violation. The global-route setup after hold repair reads the plain tables (the report hook turns the sign-off aim off), which
