@@ -140,6 +140,11 @@ detailed route (flow)           +43.8, +12.3 ps     not run             +6.1, +1
 sign-off setup, hold            +30.9, +4.4 ps      --                  +8.2, +12.5 ps      +23.8, +8.3 ps
 ==============================  ==================  ==================  ==================  ==================
 
+The record broadcast keeps its latency: the RTL is unchanged, so a record still passes the SRAM read, the slice, the
+column and the tile's input register, four cycles of the six allowed (specification, Data flow), and the layout adds
+no stage to it. Every one of these paths is timed at one ``clk`` period, with no multicycle exception in any mode,
+and met at sign-off.
+
 Own checks on these layouts
 ---------------------------
 
