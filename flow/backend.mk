@@ -71,14 +71,14 @@ build/$(1)/final/$(1).png: build/$(1)/final/final.def flow/picture.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
 
-# Views of the routed tile, one corner a session
-build/hiz_tile/views/routed.sum: build/hiz_tile/final/final.odb FORCE
-	$(call content_sum,$< build/hiz_tile/final/final.spef flow/block_views.tcl flow/setup.tcl constraints/hiz_tile/flow.sdc)
+# Views of a routed level, one corner a session: the top takes the tile's, and the hand-off both
+build/%/views/routed.sum: build/%/final/final.odb FORCE
+	$(call content_sum,$< build/$*/final/final.spef flow/block_views.tcl flow/setup.tcl constraints/$*/flow.sdc)
 
-build/hiz_tile/views/routed.done: build/hiz_tile/views/routed.sum
-	@echo "== Views of the routed hiz_tile"
+build/%/views/routed.done: build/%/views/routed.sum
+	@echo "== Views of the routed $*"
 	for corner in slow fast typical; do \
-	  $(call run_layout,hiz_tile,flow/block_views.tcl,build/hiz_tile/logs/routed_views_$$corner.log,CORNER=$$corner); \
+	  $(call run_layout,$*,flow/block_views.tcl,build/$*/logs/routed_views_$$corner.log,CORNER=$$corner); \
 	done
 	touch $@
 
@@ -110,6 +110,27 @@ flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.
 	else \
 	  grep -q "loaded drivers have no parasitics" build/bad/flat_timing_one_copy.log && echo "pass: flat timing stopped on the unannotated copies"; \
 	fi
+
+# Hand-off views of both levels in build/handoff/LEVEL, with a manifest
+# The SDC of each mode with the port budgets as numbers and the virus activity are not built yet.
+HANDOFF := build/handoff
+build/%/handoff/netlist_pg.v: build/%/final/final.odb flow/handoff.tcl
+	$(call run_layout,$*,flow/handoff.tcl,build/$*/logs/handoff.log,OUT=$@)
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)/views/routed.done build/$(level)/handoff/netlist_pg.v)
+	@echo "== Hand-off views"
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/views/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in slow typical fast; do cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	  cp build/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/handoff/netlist_pg.v $(HANDOFF)/$$level/$${level}_pg.v; \
+	  cp build/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(LEVELS)
 
 # Stage targets for LEVEL
 .PHONY: cts groute route finish gds picture routed-views clock-report flat-timing backend
