@@ -9,8 +9,10 @@ dispatcher and the AXI4-Lite registers.
 
 ![routed top with its eight tiles](doc/images/euphorbia_hiz_routed.png)
 
-The routed top of runs/010, drawn by `flow/picture.tcl`: tiles 0 to 3 north of the SRAM spine, tiles 4 to 7 mirrored
-south of it. The routed tile, with all its pins on the south edge, is doc/images/hiz_tile_routed.png.
+<img src="doc/images/hiz_tile_routed.png" alt="routed tile" width="200">
+
+The routed top and tile of runs/010, drawn by `flow/picture.tcl`: tiles 0 to 3 north of the SRAM spine, tiles 4 to 7
+mirrored south of it; the tile has all its pins on the south edge, which faces the spine.
 
 **Both levels are signed off at the specified outline (runs/010, layouts of commit b371e67):** the tile is 100.76 x
 100.98 um at 67.9% utilization and the top 465.26 x 324.00 um, within the die-area goals of 10,250 um2 and
@@ -24,6 +26,7 @@ south of it. The routed tile, with all its pins on the south edge, is doc/images
 | doc/specification.rst | function, formats, culling rules, pipeline, clocks, resets, test, floorplan, budgets |
 | doc/interface.rst | ports, link protocols, registers, resets, outcomes where requests meet |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
+| doc/integration.rst | for the chip integrator: outline, pins, clocks, port budgets, resets, test, power, hand-off files |
 | tb/README.rst | the bench runs and what each checks, and the mutants no test can reach |
 | tests/cases/README.rst | replay cases written by the reference model |
 | runs/README.rst | table of layout runs and a record of each run that decided something |
@@ -82,6 +85,9 @@ Open and weak points:
 - The SRAMs have typical views only and a power of 3 mW each given by hand: their timing, power and IR drop are
   estimates.
 - The sign-off DRC ran its deck on a drawn share of the windows (36 of 121 in the tile, 311 of 1,551 at the top).
+- Hand-off: `make handoff` builds GDS, LEF, Liberty, netlists and SPEF of both levels, but not yet the SDC with
+  numeric port budgets or the virus activity file; the tile abstract's accuracy against flat timing at the top is not
+  measured, the first grids' IR maps are not redrawn by the present flow, and no release run has been made.
 - The top holds 15,847 cells of its own at synthesis against the plan's 30,000 or so; both levels together hold
   312,893 logic cells against about 318,000.
 
@@ -106,6 +112,17 @@ fail on a bad input, several through a target of their own: `check-floorplan-bad
 `capture-sim-open-gate`, `equiv-broken` (with `BREAK_STEP=rtl`, `clones` or `layout`) and `flat-timing-bad`; the
 routed floorplan check failed on the earlier 64.5% tile and the bump check on the earlier die's table (runs/010).
 
+`make handoff` builds the hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty at SS, TT and FF,
+netlists with and without supply pins, SPEF and a manifest); doc/integration.rst says what each is for. The SDC of
+each mode with the port budgets as numbers and the virus activity as a file are not built yet.
+
 The project needs the `signoff` command, which is its sign-off, the ASAP7 platform in `$FLOW_HOME`, Python 3 with
 pytest, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which
 of them runs each step. Make `build/` a link to a folder outside the checkout before a long run.
+
+## Releases
+
+No release has been made. Release 1.0 waits for a release run (`make signoff` and the whole sign-off with
+`--release` at both levels from a clean checkout of the release commit) and for the hand-off items that are still
+open: the SDC with numeric port budgets, the virus activity file, the accuracy of the tile's timing abstract at the
+top, and IR maps of the first grids rebuilt by the present flow.
