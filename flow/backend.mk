@@ -112,13 +112,22 @@ flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.
 	fi
 
 # Hand-off views of both levels in build/handoff/LEVEL, with a manifest
-# The SDC of each mode with the port budgets as numbers and the virus activity are not built yet.
+# The virus activity is not built yet.
 HANDOFF := build/handoff
+MODES := func shift capture
 build/%/handoff/netlist_pg.v: build/%/final/final.odb flow/handoff.tcl
 	$(call run_layout,$*,flow/handoff.tcl,build/$*/logs/handoff.log,OUT=$@)
 
+# Each mode's SDC with its references named, one session a mode
+build/%/handoff/sdc.done: build/%/final/final.odb flow/handoff_sdc.tcl $$(foreach mode,$$(MODES),constraints/$$*/$$(mode).sdc)
+	for mode in $(MODES); do \
+	  $(call run_layout,$*,flow/handoff_sdc.tcl,build/$*/logs/handoff_sdc_$$mode.log,MODE=$$mode OUT=build/$*/handoff/$$mode.sdc); \
+	done
+	touch $@
+
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)/views/routed.done build/$(level)/handoff/netlist_pg.v)
+handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)/views/routed.done build/$(level)/handoff/netlist_pg.v \
+		build/$(level)/handoff/sdc.done)
 	@echo "== Hand-off views"
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
@@ -129,6 +138,7 @@ handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)
 	  cp build/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/handoff/netlist_pg.v $(HANDOFF)/$$level/$${level}_pg.v; \
 	  cp build/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  for mode in $(MODES); do cp build/$$level/handoff/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(LEVELS)
 

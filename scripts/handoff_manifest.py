@@ -21,6 +21,9 @@ EXPECTED = {
     "LEVEL.v": "routed netlist without supply pins (flow/finish.tcl)",
     "LEVEL_pg.v": "routed netlist with supply pins (flow/handoff.tcl)",
     "LEVEL.spef": "parasitics of the routed layout, the kit's one extraction corner (flow/finish.tcl)",
+    "LEVEL_func.sdc": "functional mode, references named (flow/handoff_sdc.tcl)",
+    "LEVEL_shift.sdc": "shift mode, references named (flow/handoff_sdc.tcl)",
+    "LEVEL_capture.sdc": "capture mode, references named (flow/handoff_sdc.tcl)",
 }
 
 
