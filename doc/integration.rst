@@ -93,8 +93,8 @@ every functional port in shift       1,000 ps    0           ``scan_clk``: they 
 
 The drivers are taken as ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF. The block meets these budgets in every
 mode at SS, TT and FF with +23.8 ps of setup and +8.3 ps of hold at its worst (runs/010). The constraints of each
-mode are ``constraints/euphorbia_hiz/func.sdc``, ``shift.sdc`` and ``capture.sdc``; they compute the reference
-register with the sign-off installation's helper, so an integrator without it takes the numbers above.
+mode are ``constraints/euphorbia_hiz/func.sdc``, ``shift.sdc`` and ``capture.sdc``; they find the reference
+register with the sign-off installation's helper, and the hand-off SDC names it instead (see Hand-off files).
 
 Resets
 ------
@@ -170,13 +170,18 @@ LEVEL_fast.lib            FF         timing abstract, for hold
 LEVEL.v                   --         routed netlist without supply pins
 LEVEL_pg.v                --         routed netlist with supply pins
 LEVEL.spef                one        parasitics; the kit has one extraction corner, used at SS and FF alike
+LEVEL_func.sdc            --         functional mode; likewise LEVEL_shift.sdc and LEVEL_capture.sdc
 MANIFEST.txt              --         every file with its size, SHA-256 and the commit it was built from
 ========================  =========  ======================================================================
 
 Each Liberty view is written in a session of its own corner, from constraints without input drivers, so that no
-corner's delays leak into another's and the clock driver is not counted into every arc. Not built yet: an SDC for
-each mode with the port budgets as numbers (take the table above and the reference figures), and the virus
-activity as a file.
+corner's delays leak into another's and the clock driver is not counted into every arc. The hand-off SDC of each
+mode is the mode's own constraints with every budget reference named: ``flow/handoff_sdc.tcl`` reads the routed
+layout, finds the register clock pin nearest the mean arrival of each clock, as sign-off's helper does, and writes
+it into ``-reference_pin``, with the mean arrival at each corner in a comment, so that the file reads without the
+sign-off installation. At the top the ``clk`` budgets count from ``u_broadcast.column_data[520]$_DFF_P_/CLK`` (mean
+arrival 450.9 ps at SS on the layout's own extraction) and the ``axi_clk`` budgets from
+``u_axi_regs.write_data[22]$_DFFE_PP_/CLK`` (449.5 ps). Not built yet: the virus activity as a file.
 
 What rests on estimates
 -----------------------
@@ -194,6 +199,6 @@ What is open
   counted from the mean of every register of both levels (the tiles' registers arrive about 30 ps after the top's at
   SS); the top alone, with the tile's abstract, reads +23.8 ps. How far the tile's abstract can be trusted at paths
   across its boundary has not been measured yet.
-- The hand-off SDC with numeric budgets and the virus activity file are not built yet.
+- The virus activity file is not built yet.
 - IR maps of the first grids, before the hot-spot fixes, are not redrawn from runs that the current flow rebuilds.
 - No release run has been made.
