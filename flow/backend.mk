@@ -100,6 +100,22 @@ build/%/reports/flat_timing.txt: build/%/final/final.odb $$(if $$($$*_GDS_BLOCKS
 	  done; \
 	done
 
+# The tile's timing abstract against flat timing, at the paths across the tile copies' edges, by mode and corner
+build/euphorbia_hiz/reports/boundary.txt: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.odb \
+		scripts/flat_timing.tcl scripts/boundary_abstract.tcl scripts/boundary_timing.tcl scripts/boundary_compare.py
+	@echo "== Tile abstract against flat timing"
+	@rm -f $@ $@.lines
+	for mode in func capture shift; do \
+	  for corner in slow fast; do \
+	    $(call run_layout,euphorbia_hiz,scripts/boundary_abstract.tcl,build/euphorbia_hiz/logs/boundary_abstract_$${mode}_$$corner.log,MODE=$$mode CORNER=$$corner BOUNDARY=$@.lines); \
+	    $(call run_layout,euphorbia_hiz,scripts/flat_timing.tcl,build/euphorbia_hiz/logs/boundary_flat_$${mode}_$$corner.log,MODE=$$mode CORNER=$$corner BOUNDARY=$@.lines REPORT=$@.flat); \
+	  done; \
+	done
+	$(PYTHON) scripts/boundary_compare.py $@.lines | tee $@
+
+.PHONY: abstract-accuracy
+abstract-accuracy: build/euphorbia_hiz/reports/boundary.txt
+
 # The flat timing on a bad input: only the first tile copy's parasitics are read, which must stop the run
 .PHONY: flat-timing-bad
 flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.odb scripts/flat_timing.tcl

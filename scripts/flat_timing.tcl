@@ -106,3 +106,9 @@ puts $report $line
 close $report
 report_checks -path_delay max -group_path_count 10 > $build/reports/flat_${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 10 > $build/reports/flat_${mode}_${corner}_hold.txt
+
+# The paths across the block copies' edges, for the comparison with the block's timing abstract
+if {[info exists env(BOUNDARY)]} {
+    set view flat
+    source scripts/boundary_timing.tcl
+}
