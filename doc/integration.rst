@@ -183,6 +183,17 @@ sign-off installation. At the top the ``clk`` budgets count from ``u_broadcast.c
 arrival 450.9 ps at SS on the layout's own extraction) and the ``axi_clk`` budgets from
 ``u_axi_regs.write_data[22]$_DFFE_PP_/CLK`` (449.5 ps). Not built yet: the virus activity as a file.
 
+Accuracy of the tile's abstract
+-------------------------------
+
+The top's timing with the tile's Liberty abstract was compared with flat timing over both levels, all eight copies
+annotated, in every mode at SS and FF (``make abstract-accuracy``, runs/011). For the worst path into the tiles and
+out of them, setup and hold, both views find the same path, and the abstract reads between 0.4 ps less and 0.7 ps
+more slack than flat timing. The closest boundary path has +38.1 ps of setup (out of a tile, at SS), so the
+abstract's error is small against the margin. The comparison covers the worst path of each kind, not every path
+across the edge. Inside a tile, flat timing reads +8.1 ps of hold at FF, as the tile alone does (+8.0 ps at
+sign-off).
+
 What rests on estimates
 -----------------------
 
@@ -197,8 +208,7 @@ What is open
 
 - Flat timing over both levels reads +5.2 ps of setup at the top's ``bin_valid`` port paths, with the port budgets
   counted from the mean of every register of both levels (the tiles' registers arrive about 30 ps after the top's at
-  SS); the top alone, with the tile's abstract, reads +23.8 ps. How far the tile's abstract can be trusted at paths
-  across its boundary has not been measured yet.
+  SS); the top alone, with the tile's abstract, reads +23.8 ps.
 - The virus activity file is not built yet.
 - IR maps of the first grids, before the hot-spot fixes, are not redrawn from runs that the current flow rebuilds.
 - No release run has been made.

@@ -30,4 +30,5 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 010B   euphorbia_hiz   routed        +6.1       0          +12.8       18        0          --           010-outline.rst
 010B   euphorbia_hiz   sign-off      +8.2       0          +12.5       --        --         --           010-outline.rst
 010C   euphorbia_hiz   sign-off      +23.8      0          +8.3        13        0          3,968        010-outline.rst
+011    both            hand-off      --         --         --          --        --         --           011-handoff.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================

@@ -86,8 +86,8 @@ Open and weak points:
   estimates.
 - The sign-off DRC ran its deck on a drawn share of the windows (36 of 121 in the tile, 311 of 1,551 at the top).
 - Hand-off: `make handoff` builds GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, but not yet the virus
-  activity file; the tile abstract's accuracy against flat timing at the top is not
-  measured, the first grids' IR maps are not redrawn by the present flow, and no release run has been made.
+  activity file; the first grids' IR maps are not redrawn by the present flow, and no release run has been made.
+  The tile's abstract reads within 0.7 ps of flat timing at the worst paths across its edges (runs/011).
 - The top holds 15,847 cells of its own at synthesis against the plan's 30,000 or so; both levels together hold
   312,893 logic cells against about 318,000.
 
@@ -107,7 +107,9 @@ The project's own checks stand beside the sign-off command for what it does not 
 ratio), `make check-bumps` (the power table's bump sources against the routed top), `make dft` (scan shift, capture
 and reset X simulations), `make equiv` (RTL to stitched netlist, stitched to the netlist with the copied clock gates,
 that to the routed netlist), `make LEVEL=... clock-report` and `flat-timing`, `scripts/flow_gate.py`,
-`scripts/slvt_share.py`, `scripts/ir_sum.py`, `scripts/ir_map.py` and `scripts/grid_tracks.py`. Each was seen to
+`scripts/slvt_share.py`, `scripts/ir_sum.py`, `scripts/ir_map.py`, `scripts/grid_tracks.py`, `make abstract-accuracy`
+(the tile's timing abstract against flat timing at the paths across its edges) and the manifest check of `make
+handoff`. Each was seen to
 fail on a bad input, several through a target of their own: `check-floorplan-bad`, `scan-shift-broken`,
 `capture-sim-open-gate`, `equiv-broken` (with `BREAK_STEP=rtl`, `clones` or `layout`) and `flat-timing-bad`; the
 routed floorplan check failed on the earlier 64.5% tile and the bump check on the earlier die's table (runs/010).
@@ -124,5 +126,4 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 
 No release has been made. Release 1.0 waits for a release run (`make signoff` and the whole sign-off with
 `--release` at both levels from a clean checkout of the release commit) and for the hand-off items that are still
-open: the virus activity file, the accuracy of the tile's timing abstract at the
-top, and IR maps of the first grids rebuilt by the present flow.
+open: the virus activity file and IR maps of the first grids rebuilt by the present flow.
