@@ -127,8 +127,7 @@ flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.
 	  grep -q "loaded drivers have no parasitics" build/bad/flat_timing_one_copy.log && echo "pass: flat timing stopped on the unannotated copies"; \
 	fi
 
-# Hand-off views of both levels in build/handoff/LEVEL, with a manifest
-# The virus activity is not built yet.
+# Hand-off views of both levels in build/handoff/LEVEL, with a manifest, and the virus activity of the block
 HANDOFF := build/handoff
 MODES := func shift capture
 build/%/handoff/netlist_pg.v: build/%/final/final.odb flow/handoff.tcl
@@ -142,8 +141,17 @@ build/%/handoff/sdc.done: build/%/final/final.odb flow/handoff_sdc.tcl $$(foreac
 	touch $@
 
 .PHONY: handoff
+# The virus run's activity over its power window
+build/activity/virus.vcd: $$(call rtl_files,euphorbia_hiz) tb/euphorbia_hiz_tb.sv tb/hiz_ref_pkg.sv tb/activity_dump.sv \
+		scripts/virus_activity.sh
+	@echo "== Virus activity"
+	OUT=build/activity THREADS=$(THREADS) scripts/virus_activity.sh
+
+.PHONY: virus-activity
+virus-activity: build/activity/virus.vcd
+
 handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)/views/routed.done build/$(level)/handoff/netlist_pg.v \
-		build/$(level)/handoff/sdc.done)
+		build/$(level)/handoff/sdc.done) build/activity/virus.vcd
 	@echo "== Hand-off views"
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
@@ -156,6 +164,8 @@ handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)
 	  cp build/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  for mode in $(MODES); do cp build/$$level/handoff/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
+	cp build/activity/virus.vcd $(HANDOFF)/euphorbia_hiz/euphorbia_hiz_virus.vcd
+	cp build/activity/window.txt $(HANDOFF)/euphorbia_hiz/euphorbia_hiz_virus_window.txt
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(LEVELS)
 
 # Stage targets for LEVEL

@@ -26,6 +26,12 @@ EXPECTED = {
     "LEVEL_capture.sdc": "capture mode, references named (flow/handoff_sdc.tcl)",
 }
 
+# Files of the top alone
+TOP_ONLY = {
+    "euphorbia_hiz_virus.vcd": "virus run's activity of every signal over its power window (scripts/virus_activity.sh)",
+    "euphorbia_hiz_virus_window.txt": "the power window and the clock period of that run (scripts/virus_activity.sh)",
+}
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -48,7 +54,8 @@ def main():
              "# level  file  bytes  sha256  made by"]
     missing = []
     for level in args.levels:
-        for pattern, step in EXPECTED.items():
+        expected = dict(EXPECTED, **(TOP_ONLY if level == "euphorbia_hiz" else {}))
+        for pattern, step in expected.items():
             name = pattern.replace("LEVEL", level)
             path = os.path.join(args.folder, level, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
