@@ -171,6 +171,9 @@ LEVEL.v                   --         routed netlist without supply pins
 LEVEL_pg.v                --         routed netlist with supply pins
 LEVEL.spef                one        parasitics; the kit has one extraction corner, used at SS and FF alike
 LEVEL_func.sdc            --         functional mode; likewise LEVEL_shift.sdc and LEVEL_capture.sdc
+euphorbia_hiz_virus.vcd   --         virus run's activity of every signal of the block over its power window
+                                     (RTL simulation); the window and clock period are in
+                                     euphorbia_hiz_virus_window.txt
 MANIFEST.txt              --         every file with its size, SHA-256 and the commit it was built from
 ========================  =========  ======================================================================
 
@@ -181,7 +184,13 @@ layout, finds the register clock pin nearest the mean arrival of each clock, as 
 it into ``-reference_pin``, with the mean arrival at each corner in a comment, so that the file reads without the
 sign-off installation. At the top the ``clk`` budgets count from ``u_broadcast.column_data[520]$_DFF_P_/CLK`` (mean
 arrival 450.9 ps at SS on the layout's own extraction) and the ``axi_clk`` budgets from
-``u_axi_regs.write_data[22]$_DFFE_PP_/CLK`` (449.5 ps). Not built yet: the virus activity as a file.
+``u_axi_regs.write_data[22]$_DFFE_PP_/CLK`` (449.5 ps).
+
+The virus activity comes from the bench's ``virus`` test, whose power window is 11,911.305 to 12,091.947 ns at a
+714 ps period (253 cycles of full-coverage primitives at alternating depths with dispatch every cycle).
+``scripts/virus_activity.sh`` runs the test once for the window, then again with every signal of the block dumped
+from the window's start to its end, where the run stops. Sign-off's power and IR drop used its own run of the same
+test and window.
 
 Accuracy of the tile's abstract
 -------------------------------
@@ -209,6 +218,5 @@ What is open
 - Flat timing over both levels reads +5.2 ps of setup at the top's ``bin_valid`` port paths, with the port budgets
   counted from the mean of every register of both levels (the tiles' registers arrive about 30 ps after the top's at
   SS); the top alone, with the tile's abstract, reads +23.8 ps.
-- The virus activity file is not built yet.
 - IR maps of the first grids, before the hot-spot fixes, are not redrawn from runs that the current flow rebuilds.
 - No release run has been made.

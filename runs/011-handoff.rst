@@ -25,7 +25,11 @@ Each own script was seen to fail on a bad input: ``scripts/handoff_manifest.py``
 and SPEF (four views missing, exit 1), and ``flow/handoff_sdc.tcl`` on a copy of the tile's functional SDC whose
 reference line had been replaced (``no reference was found to replace``, exit 1).
 
-Not built yet: the virus activity as a file.
+The virus activity (``make virus-activity``, part of ``make handoff``): ``scripts/virus_activity.sh`` builds the bench
+with signal tracing and the dump module ``tb/activity_dump.sv`` bound into it, runs the ``virus`` test for its power
+window (11,911.305 to 12,091.947 ns), and runs it again with every signal of the block dumped over that window,
+where the run stops: a VCD of 15 MB from 11,911,305 ps to 12,091,947 ps. The script was seen to fail when the cell
+models could not be found (exit 1). With it the manifest lists 24 files.
 
 Tile abstract against flat timing
 ---------------------------------

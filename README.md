@@ -85,8 +85,8 @@ Open and weak points:
 - The SRAMs have typical views only and a power of 3 mW each given by hand: their timing, power and IR drop are
   estimates.
 - The sign-off DRC ran its deck on a drawn share of the windows (36 of 121 in the tile, 311 of 1,551 at the top).
-- Hand-off: `make handoff` builds GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, but not yet the virus
-  activity file; the first grids' IR maps are not redrawn by the present flow, and no release run has been made.
+- Hand-off: `make handoff` builds every view that the requirements name, but the first grids' IR maps are not
+  redrawn by the present flow, and no release run has been made.
   The tile's abstract reads within 0.7 ps of flat timing at the worst paths across its edges (runs/011).
 - The top holds 15,847 cells of its own at synthesis against the plan's 30,000 or so; both levels together hold
   312,893 logic cells against about 318,000.
@@ -115,8 +115,8 @@ fail on a bad input, several through a target of their own: `check-floorplan-bad
 routed floorplan check failed on the earlier 64.5% tile and the bump check on the earlier die's table (runs/010).
 
 `make handoff` builds the hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty at SS, TT and FF,
-netlists with and without supply pins, SPEF, an SDC for each mode with its budget references named, and a manifest);
-doc/integration.rst says what each is for. The virus activity as a file is not built yet.
+netlists with and without supply pins, SPEF, an SDC for each mode with its budget references named, the virus
+activity over its power window as VCD, and a manifest); doc/integration.rst says what each is for.
 
 The project needs the `signoff` command, which is its sign-off, the ASAP7 platform in `$FLOW_HOME`, Python 3 with
 pytest, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which
@@ -126,4 +126,4 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 
 No release has been made. Release 1.0 waits for a release run (`make signoff` and the whole sign-off with
 `--release` at both levels from a clean checkout of the release commit) and for the hand-off items that are still
-open: the virus activity file and IR maps of the first grids rebuilt by the present flow.
+open: IR maps of the first grids rebuilt by the present flow.
