@@ -13,6 +13,30 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
+# Power grid of the layouts: final (flow/LEVEL/grid.tcl) or first (flow/LEVEL/grid_first.tcl, the grids
+# before the hot-spot fixes). With GRID=first, each goal is made in build/grid-first, a copy of the project's
+# root by links in which each level's grid.tcl is its grid_first.tcl, so that nothing of build/ changes.
+GRID ?= final
+ifeq ($(GRID),first)
+GRID_ROOT := build/grid-first
+.PHONY: grid-first-root $(or $(MAKECMDGOALS),ir-run)
+$(or $(MAKECMDGOALS),ir-run): grid-first-root
+	$(MAKE) -C $(GRID_ROOT) GRID=final $@
+
+grid-first-root:
+	rm -rf $(GRID_ROOT)/flow && mkdir -p $(GRID_ROOT)/build $(GRID_ROOT)/flow
+	for entry in Makefile constraints design.json designs model rtl scripts signoff tb tests tools; do \
+	  ln -sfn $(CURDIR)/$$entry $(GRID_ROOT)/$$entry; \
+	done
+	for entry in flow/*; do \
+	  if [ -d $$entry ]; then mkdir -p $(GRID_ROOT)/$$entry; for file in $$entry/*; do ln -sfn $(CURDIR)/$$file $(GRID_ROOT)/$$file; done; \
+	  else ln -sfn $(CURDIR)/$$entry $(GRID_ROOT)/$$entry; fi; \
+	done
+	for level in $(LEVELS); do ln -sfn $(CURDIR)/flow/$$level/grid_first.tcl $(GRID_ROOT)/flow/$$level/grid.tcl; done
+else ifneq ($(GRID),final)
+$(error GRID is final or first, not $(GRID))
+else
+
 # Levels
 hiz_tile_TOP := hiz_tile
 hiz_tile_FILE_LIST := rtl/hiz_tile.f
@@ -258,9 +282,11 @@ ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
 	$(MAKE) check-floorplan check-routed-floorplan check-bumps early equiv
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
+# SIGNOFF_FLAGS=--release applies the release bars to the whole sign-off runs.
+SIGNOFF_FLAGS ?=
 signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(CI_JOBS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) check-floorplan check-routed-floorplan check-bumps equiv dft || status=1; \
 	$(MAKE) LEVEL=hiz_tile clock-report || status=1; \
@@ -275,3 +301,5 @@ include flow/backend.mk
 
 clean-level:
 	rm -rf build/$(LEVEL)
+
+endif

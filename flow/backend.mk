@@ -181,3 +181,70 @@ routed-views: build/hiz_tile/views/routed.done
 clock-report: build/$(LEVEL)/reports/clock.txt
 flat-timing: build/$(LEVEL)/reports/flat_timing.txt
 backend: gds picture clock-report
+
+# Power and IR drop of both levels from sign-off, each level in build/ir/LEVEL; the top counts each tile copy
+# with the power of the tile's run beside it. make ir-run GRID=first does the same for the first grids, in
+# build/grid-first/build/ir.
+.PHONY: ir-run
+ir-run: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only power,ir -j $(CI_JOBS) --out build/ir/$$level; \
+	done
+
+# The DRC deck again with other draws of windows, on each level's final GDS, and the windows checked over the
+# whole run's draw and these (build/drc-draws/LEVEL.txt)
+DRC_SEEDS ?= 1 2 3
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+.PHONY: drc-draws drc-windows-bad
+drc-draws: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
+	for level in $(LEVELS); do \
+	  for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(CI_JOBS) --out build/drc-draws/$$level-seed$$seed; \
+	  done; \
+	done
+	for level in $(LEVELS); do \
+	  $(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$$level $(foreach seed,$(DRC_SEEDS),build/drc-draws/$$level-seed$(seed)) \
+	    --out build/drc-draws/$$level.txt; \
+	done
+
+# The window count on a bad input: a run's drc folder with one window cut taken away must fail
+drc-windows-bad: build/signoff/hiz_tile/report.json
+	rm -rf build/bad/drc-windows && mkdir -p build/bad/drc-windows/drc
+	cp build/signoff/hiz_tile/report.json build/bad/drc-windows/
+	cp build/signoff/hiz_tile/drc/window*.gds build/bad/drc-windows/drc/
+	rm build/bad/drc-windows/drc/window0.gds
+	@if $(KLAYOUT_PYTHON) scripts/drc_windows.py build/bad/drc-windows; then \
+	  echo "FAIL: the window count passed with a cut missing"; exit 1; \
+	else \
+	  echo "pass: the window count failed on a missing cut"; \
+	fi
+
+# IR maps of the first and the final grids at 1.25 times the virus power, from the runs of make ir-run GRID=first
+# and make ir-run: for each level one picture, first grid above, on one scale, with the hot spots of each run
+# outlined, and the hot spots with their registers' clock drivers in build/ir-maps/LEVEL-GRID.txt
+IR_SCALE := 1.25
+IR_FIRST := build/grid-first/build
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p build/ir-maps
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/ir_hotspots.py $(IR_FIRST)/ir/$$level --def $(IR_FIRST)/$$level/final/final.def --scale $(IR_SCALE) \
+	    --out build/ir-maps/$$level-first.txt; \
+	  $(PYTHON) scripts/ir_hotspots.py build/ir/$$level --def build/$$level/final/final.def --scale $(IR_SCALE) \
+	    --out build/ir-maps/$$level-final.txt; \
+	done
+	$(PYTHON) scripts/ir_map.py $(IR_FIRST)/ir/hiz_tile build/ir/hiz_tile --def build/hiz_tile/final/final.def \
+	  --step 1 --zoom 2 --scale $(IR_SCALE) --marks build/ir-maps/hiz_tile-first.txt build/ir-maps/hiz_tile-final.txt \
+	  --out build/ir-maps/tile_ir_grids.png
+	$(PYTHON) scripts/ir_map.py $(IR_FIRST)/ir/euphorbia_hiz build/ir/euphorbia_hiz --def build/euphorbia_hiz/final/final.def \
+	  --step 3 --zoom 1 --scale $(IR_SCALE) --marks build/ir-maps/euphorbia_hiz-first.txt build/ir-maps/euphorbia_hiz-final.txt \
+	  --out build/ir-maps/top_ir_grids.png
+
+# The hot-spot listing on a bad input: a DEF that lacks the hot spots' cells must fail
+.PHONY: ir-hotspots-bad
+ir-hotspots-bad:
+	@if $(PYTHON) scripts/ir_hotspots.py build/signoff/hiz_tile --def tests/cases/tile_pin_on_north_edge.def; then \
+	  echo "FAIL: the hot-spot listing passed on a DEF without the hot spots' cells"; exit 1; \
+	else \
+	  echo "pass: the hot-spot listing failed on a DEF without the hot spots' cells"; \
+	fi

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Say which windows of a die the sign-off DRC deck checked, over one or more sign-off runs of one level.
+
+On a large die the deck runs on a drawn share of the die's windows of about 10 um (the die split into whole
+columns and rows), and each run's drc folder keeps the cut of every drawn window as windowN.gds: the shapes that
+touch the window grown by 0.6 um, written whole, and the nearest tap. The window of a cut is the one whose grown
+box every shape of the cut touches; a cut whose shapes don't single out one window is an error. The script gives,
+for each run, its seed, its drc verdict and how many windows it drew, then the windows checked over all runs as a
+share of the die, and lists every window that no run drew, by column and row from the south-west corner and by box
+in um. It fails when a run's report lacks a passed drc check, when the number of cuts differs from the number that
+the report states, or when a cut can't be read or placed.
+
+Needs the klayout Python module.
+"""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+WINDOW_UM = 10.0
+MARGIN_UM = 0.6
+
+
+def fail(message):
+    print(f"ERROR {message}")
+    sys.exit(1)
+
+
+def read_run(folder):
+    """Give (drc status, windows drawn, windows of the die, seed) from a run's report."""
+    path = folder / "report.json"
+    if not path.is_file():
+        fail(f"{path} is missing")
+    report = json.loads(path.read_text())
+    check = report.get("checks", {}).get("drc")
+    if not check:
+        fail(f"{path} has no drc check")
+    drawn = total = None
+    for note in check.get("notes", []):
+        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            drawn, total = int(found[1]), int(found[2])
+    seed = report.get("seed")
+    return check.get("status"), drawn, total, seed
+
+
+def shape_boxes(layout):
+    """Give an array of (left, bottom, right, top) in um of every shape of the cut, the outline excepted."""
+    top = layout.top_cell()
+    boxes = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == 235 or info.name in ("prBoundary", "boundary"):  # the place-and-route outline
+            continue
+        boxes.extend((box.left, box.bottom, box.right, box.top) for box in (shape.bbox() for shape in top.shapes(index).each()))
+    return np.array(boxes, dtype=float).reshape(-1, 4) * layout.dbu
+
+
+def locate(boxes, xs, ys):
+    """Give the (column, row) whose grown window at least 90% of the shapes touch (the nearest tap may lie
+    outside), or None when no single window does."""
+    def best(low, high, edges):
+        # Shapes whose span, grown by the margin, reaches each column or row
+        first = np.searchsorted(edges, low - MARGIN_UM, side="right") - 1
+        last = np.searchsorted(edges, high + MARGIN_UM, side="left") - 1
+        places = np.arange(len(edges) - 1)
+        score = ((first[:, None] <= places) & (last[:, None] >= places)).sum(axis=0)
+        winners = np.flatnonzero(score == score.max())
+        return (int(winners[0]) if len(winners) == 1 else None), first, last
+
+    column, first_column, last_column = best(boxes[:, 0], boxes[:, 2], xs)
+    row, first_row, last_row = best(boxes[:, 1], boxes[:, 3], ys)
+    if column is None or row is None:
+        return None
+    touching = ((first_column <= column) & (last_column >= column) & (first_row <= row) & (last_row >= row)).sum()
+    return (column, row) if touching >= 0.9 * len(boxes) else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("runs", type=Path, nargs="+", help="sign-off output folders of one level, each with drc/")
+    parser.add_argument("--out", type=Path, help="also write the lines to this file")
+    args = parser.parse_args()
+
+    try:
+        import klayout.db as db
+    except ImportError:
+        fail("the klayout Python module is missing")
+
+    lines, checked, die, top_name = [], set(), None, None
+    for run in args.runs:
+        status, drawn, total, seed = read_run(run)
+        if status != "pass":
+            fail(f"{run}: drc is {status}, not pass")
+        cuts = sorted((run / "drc").glob("window*.gds"), key=lambda p: int(re.sub(r"\D", "", p.stem)))
+        if not cuts:
+            fail(f"{run}/drc holds no window cuts")
+        if drawn is None:
+            drawn = total = len(cuts)  # a die of 36 windows or fewer is checked whole, with no note
+        if len(cuts) != drawn:
+            fail(f"{run}: {len(cuts)} cuts, but the report says {drawn} windows")
+        found = set()
+        for cut in cuts:
+            layout = db.Layout()
+            try:
+                layout.read(str(cut))
+            except RuntimeError as error:
+                fail(f"{cut}: {error}")
+            outline = layout.top_cell().dbbox()
+            if die is None:
+                die, top_name = (outline.left, outline.bottom, outline.right, outline.top), layout.top_cell().name
+                columns, rows = (math.ceil((die[2 + k] - die[k]) / WINDOW_UM - 1e-9) for k in (0, 1))
+                xs, ys = np.linspace(die[0], die[2], columns + 1), np.linspace(die[1], die[3], rows + 1)
+            elif layout.top_cell().name != top_name:
+                fail(f"{cut}: top cell {layout.top_cell().name}, not {top_name}")
+            boxes = shape_boxes(layout)
+            if not len(boxes):
+                fail(f"{cut} holds no shapes")
+            place = locate(boxes, xs, ys)
+            if place is None:
+                fail(f"{cut}: its shapes single out no window")
+            found.add(place)
+        if total != columns * rows:
+            fail(f"{run}: the report counts {total} windows, the die {columns} x {rows}")
+        if len(found) != len(cuts):
+            fail(f"{run}: {len(cuts)} cuts lie in only {len(found)} windows")
+        new = len(found - checked)
+        checked |= found
+        lines.append(f"{run}: seed {seed if seed is not None else 'default'}, drc pass, {len(found)} of {total} windows, "
+                     f"{new} not drawn before")
+    total = columns * rows
+    lines.append(f"{top_name}: {len(checked)} of {total} windows checked over {len(args.runs)} runs "
+                 f"({100 * len(checked) / total:.1f}%)")
+    never = sorted(set(np.ndindex(columns, rows)) - checked)
+    lines.append(f"never drawn: {len(never)} windows (column, row from the south-west; box in um)")
+    for column, row in never:
+        lines.append(f"  {column:3d} {row:3d}  {xs[column]:8.3f} {ys[row]:8.3f} {xs[column + 1]:8.3f} {ys[row + 1]:8.3f}")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.out:
+        args.out.parent.mkdir(parents=True, exist_ok=True)
+        args.out.write_text(text)
+
+
+if __name__ == "__main__":
+    main()
