@@ -183,16 +183,18 @@ flat-timing: build/$(LEVEL)/reports/flat_timing.txt
 backend: gds picture clock-report
 
 # Power and IR drop of both levels from sign-off, each level in build/ir/LEVEL; the top counts each tile copy
-# with the power of the tile's run beside it. make ir-run GRID=first does the same for the first grids, in
-# build/grid-first/build/ir.
+# with the power of the tile's run beside it, which sign-off finds by the tile's GDS, so the tile's run also
+# checks LVS, which reads it. make ir-run GRID=first does the same for the first grids, in build/grid-first/build/ir.
 .PHONY: ir-run
 ir-run: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only power,ir -j $(CI_JOBS) --out build/ir/$$level; \
-	done
+	  checks=power,ir; [ $$level != hiz_tile ] || checks=power,ir,lvs; \
+	  signoff run signoff/$$level.toml --only $$checks -j $(CI_JOBS) --out build/ir/$$level || status=1; \
+	done; \
+	exit $${status:-0}
 
 # The DRC deck again with other draws of windows, on each level's final GDS, and the windows checked over the
-# whole run's draw and these (build/drc-draws/LEVEL.txt)
+# whole run's draw and these, with those never drawn and how many of them lie over each macro (build/drc-draws/LEVEL.txt)
 DRC_SEEDS ?= 1 2 3
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
 .PHONY: drc-draws drc-windows-bad
@@ -202,10 +204,9 @@ drc-draws: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(CI_JOBS) --out build/drc-draws/$$level-seed$$seed; \
 	  done; \
 	done
-	for level in $(LEVELS); do \
-	  $(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$$level $(foreach seed,$(DRC_SEEDS),build/drc-draws/$$level-seed$(seed)) \
-	    --out build/drc-draws/$$level.txt; \
-	done
+	$(foreach level,$(LEVELS),$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$(level) \
+	  $(foreach seed,$(DRC_SEEDS),build/drc-draws/$(level)-seed$(seed)) \
+	  $(if $($(level)_GDS_LEFS),--def build/$(level)/final/final.def --lef $($(level)_GDS_LEFS)) --out build/drc-draws/$(level).txt;)
 
 # The window count on a bad input: a run's drc folder with one window cut taken away must fail
 drc-windows-bad: build/signoff/hiz_tile/report.json
@@ -221,23 +222,27 @@ drc-windows-bad: build/signoff/hiz_tile/report.json
 
 # IR maps of the first and the final grids at 1.25 times the virus power, from the runs of make ir-run GRID=first
 # and make ir-run: for each level one picture, first grid above, on one scale, with the hot spots of each run
-# outlined, and the hot spots with their registers' clock drivers in build/ir-maps/LEVEL-GRID.txt
+# outlined, and the hot spots with their registers' clock drivers and, for the first grid, the final grid's drop
+# in the same place, in build/ir-maps/LEVEL-GRID.txt
 IR_SCALE := 1.25
 IR_FIRST := build/grid-first/build
+# A tile hot spot holds pins at 80% of the worst drop or more. At the top the two mask SRAMs' own pins hold the
+# VDD drop from 80% up on the first grid, so 60% brings out the spine around them too.
+hiz_tile_HOT_SPOTS := --share 0.8 --spots 3
+euphorbia_hiz_HOT_SPOTS := --share 0.6 --spots 4
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p build/ir-maps
-	for level in $(LEVELS); do \
-	  $(PYTHON) scripts/ir_hotspots.py $(IR_FIRST)/ir/$$level --def $(IR_FIRST)/$$level/final/final.def --scale $(IR_SCALE) \
-	    --out build/ir-maps/$$level-first.txt; \
-	  $(PYTHON) scripts/ir_hotspots.py build/ir/$$level --def build/$$level/final/final.def --scale $(IR_SCALE) \
-	    --out build/ir-maps/$$level-final.txt; \
-	done
+	$(foreach level,$(LEVELS),\
+	  $(PYTHON) scripts/ir_hotspots.py $(IR_FIRST)/ir/$(level) --def $(IR_FIRST)/$(level)/final/final.def --scale $(IR_SCALE) \
+	    $($(level)_HOT_SPOTS) --compare build/ir/$(level) --out build/ir-maps/$(level)-first.txt; \
+	  $(PYTHON) scripts/ir_hotspots.py build/ir/$(level) --def build/$(level)/final/final.def --scale $(IR_SCALE) \
+	    $($(level)_HOT_SPOTS) --out build/ir-maps/$(level)-final.txt;)
 	$(PYTHON) scripts/ir_map.py $(IR_FIRST)/ir/hiz_tile build/ir/hiz_tile --def build/hiz_tile/final/final.def \
-	  --step 1 --zoom 2 --scale $(IR_SCALE) --marks build/ir-maps/hiz_tile-first.txt build/ir-maps/hiz_tile-final.txt \
+	  --step 1 --zoom 3 --scale $(IR_SCALE) --marks build/ir-maps/hiz_tile-first.txt build/ir-maps/hiz_tile-final.txt \
 	  --out build/ir-maps/tile_ir_grids.png
 	$(PYTHON) scripts/ir_map.py $(IR_FIRST)/ir/euphorbia_hiz build/ir/euphorbia_hiz --def build/euphorbia_hiz/final/final.def \
-	  --step 3 --zoom 1 --scale $(IR_SCALE) --marks build/ir-maps/euphorbia_hiz-first.txt build/ir-maps/euphorbia_hiz-final.txt \
+	  --step 2 --zoom 2 --scale $(IR_SCALE) --marks build/ir-maps/euphorbia_hiz-first.txt build/ir-maps/euphorbia_hiz-final.txt \
 	  --out build/ir-maps/top_ir_grids.png
 
 # The hot-spot listing on a bad input: a DEF that lacks the hot spots' cells must fail

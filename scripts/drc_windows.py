@@ -7,8 +7,10 @@ touch the window grown by 0.6 um, written whole, and the nearest tap. The window
 box every shape of the cut touches; a cut whose shapes don't single out one window is an error. The script gives,
 for each run, its seed, its drc verdict and how many windows it drew, then the windows checked over all runs as a
 share of the die, and lists every window that no run drew, by column and row from the south-west corner and by box
-in um. It fails when a run's report lacks a passed drc check, when the number of cuts differs from the number that
-the report states, or when a cut can't be read or placed.
+in um. With --def and --lef, it also says how many of those windows lie wholly over each kind of macro of the DEF
+(a hardened block is checked inside by its own runs). It fails when a run's report lacks a passed drc check, when
+the number of cuts differs from the number that the report states, when a cut can't be read or placed, or when a
+macro of the DEF has no size in the LEF files.
 
 Needs the klayout Python module.
 """
@@ -45,7 +47,9 @@ def read_run(folder):
         found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
         if found:
             drawn, total = int(found[1]), int(found[2])
-    seed = report.get("seed")
+    # The report keeps no seed: take it from a folder name ending in seedN, as make drc-draws names them
+    found = re.search(r"seed(\d+)$", folder.resolve().name)
+    seed = found[1] if found else "default"
     return check.get("status"), drawn, total, seed
 
 
@@ -81,9 +85,45 @@ def locate(boxes, xs, ys):
     return (column, row) if touching >= 0.9 * len(boxes) else None
 
 
+def read_macros(def_file, lefs):
+    """Give [(master, left, bottom, right, top)] in um of every instance in the DEF of a master that the LEFs size."""
+    sizes = {}
+    for lef in lefs:
+        if not lef.is_file():
+            fail(f"{lef} is missing")
+        master = None
+        for line in lef.read_text().splitlines():
+            found = re.match(r"\s*MACRO (\S+)", line)
+            if found:
+                master = found[1]
+            found = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
+            if found and master:
+                sizes[master] = (float(found[1]), float(found[2]))
+    if not def_file.is_file():
+        fail(f"{def_file} is missing")
+    text = def_file.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units or not sizes:
+        fail(f"{def_file} gives no units, or the LEF files no macro size")
+    boxes = []
+    for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;", text):
+        if master in sizes:
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            left, bottom = int(x) / int(units[1]), int(y) / int(units[1])
+            boxes.append((master, left, bottom, left + width, bottom + height))
+    for master in sizes:
+        if not any(box[0] == master for box in boxes):
+            fail(f"{def_file} places no {master}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("runs", type=Path, nargs="+", help="sign-off output folders of one level, each with drc/")
+    parser.add_argument("--def", dest="def_file", type=Path, help="the level's DEF, to find the never drawn windows over macros")
+    parser.add_argument("--lef", type=Path, nargs="+", default=[], help="LEF files that size the macros to look for")
     parser.add_argument("--out", type=Path, help="also write the lines to this file")
     args = parser.parse_args()
 
@@ -131,16 +171,32 @@ def main():
             fail(f"{run}: {len(cuts)} cuts lie in only {len(found)} windows")
         new = len(found - checked)
         checked |= found
-        lines.append(f"{run}: seed {seed if seed is not None else 'default'}, drc pass, {len(found)} of {total} windows, "
+        lines.append(f"{run}: seed {seed}, drc pass, {len(found)} of {total} windows, "
                      f"{new} not drawn before")
     total = columns * rows
     lines.append(f"{top_name}: {len(checked)} of {total} windows checked over {len(args.runs)} runs "
                  f"({100 * len(checked) / total:.1f}%)")
-    never = sorted(set(np.ndindex(columns, rows)) - checked)
-    lines.append(f"never drawn: {len(never)} windows (column, row from the south-west; box in um)")
-    for column, row in never:
-        lines.append(f"  {column:3d} {row:3d}  {xs[column]:8.3f} {ys[row]:8.3f} {xs[column + 1]:8.3f} {ys[row + 1]:8.3f}")
-    text = "\n".join(lines) + "\n"
+    never = sorted(set(np.ndindex(columns, rows)) - checked, key=lambda place: (place[1], place[0]))
+    lines.append(f"never drawn: {len(never)} windows of {xs[1] - xs[0]:.3f} x {ys[1] - ys[0]:.3f} um, by row from the "
+                 f"south (row: y in um: columns from the west, column c spanning x = {xs[0]:.3f} + c * {xs[1] - xs[0]:.3f} um)")
+    if args.def_file:
+        macros = read_macros(args.def_file, args.lef)
+        for master in sorted({box[0] for box in macros}):
+            over = [place for place in never if any(
+                box[0] == master and box[1] <= xs[place[0]] + 1e-6 and xs[place[0] + 1] <= box[3] + 1e-6
+                and box[2] <= ys[place[1]] + 1e-6 and ys[place[1] + 1] <= box[4] + 1e-6 for box in macros)]
+            lines.append(f"  of these, wholly over a {master}: {len(over)}")
+    for row in sorted({place[1] for place in never}):
+        spans, start = [], None
+        members = [column for column, line in never if line == row]
+        for index, column in enumerate(members):
+            if start is None:
+                start = column
+            if index + 1 == len(members) or members[index + 1] != column + 1:
+                spans.append(f"{start}" if start == column else f"{start}-{column}")
+                start = None
+        lines.append(f"  row {row:2d}: y {ys[row]:7.3f} to {ys[row + 1]:7.3f}: {', '.join(spans)}")
+    text = f"Written by scripts/drc_windows.py from {len(args.runs)} sign-off runs\n" + "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)

@@ -7,8 +7,9 @@ worst first: their box in um, their worst drop (also at a scale of the power, 1.
 For the registers among those cells (flip-flops and latches) it follows each clock pin's net to the cell that drives
 it (a clock buffer, or a clock gate's GCLK), and gives how many such drivers there are, how many stand inside the hot
 spot's box grown by 2 um, and their distance from the registers that they clock, from the cells' origins in the
-routed DEF. It fails on a missing or unreadable file, on a rail with no pins, and on a register whose clock net or
-driver is not found.
+routed DEF. With --compare, it also gives the worst drop that another run of the same level (such as the one with the
+final grid) reads inside each hot spot's box grown by 1 um. It fails on a missing or unreadable file, on a rail with
+no pins, on a compared box with no pins, and on a register whose clock net or driver is not found.
 """
 
 import argparse
@@ -134,8 +135,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("run", type=Path, help="sign-off output folder of the level, holding ir/RAIL.voltage.csv")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="the routed DEF that the run read")
-    parser.add_argument("--share", type=float, default=0.9, help="share of the rail's worst drop that is hot")
-    parser.add_argument("--spots", type=int, default=2, help="hot spots to give per rail")
+    parser.add_argument("--share", type=float, default=0.8, help="share of the rail's worst drop that is hot")
+    parser.add_argument("--spots", type=int, default=3, help="hot spots to give per rail")
+    parser.add_argument("--compare", type=Path, help="another run of the level, to read the drop in each hot spot")
     parser.add_argument("--scale", type=float, default=1.25, help="power scale for the second drop figure")
     parser.add_argument("--out", type=Path, help="also write the lines to this file")
     args = parser.parse_args()
@@ -150,6 +152,11 @@ def main():
         for members in groups:
             wanted.update(names[i] for i in members)
     components, clocks = read_def(args.def_file, wanted)
+    other = {}
+    if args.compare:
+        other_supply = read_supply(args.compare)
+        for rail in RAILS:
+            other[rail] = read_pins(args.compare / "ir" / f"{rail}.voltage.csv", rail, other_supply)[1:]
 
     lines = [f"{args.run}: supply {supply} V; hot spots hold pins at {100 * args.share:.0f}% of the rail's worst drop "
              f"or more; drops at virus power and at {args.scale} times it"]
@@ -166,6 +173,13 @@ def main():
             lines.append(f"  {rail}{number}: box {box[0]:.1f} {box[1]:.1f} {box[2]:.1f} {box[3]:.1f} um, worst "
                          f"{drops[worst]:.3f}% ({args.scale * drops[worst]:.3f}%) at {xs[worst]:.1f} {ys[worst]:.1f}, "
                          f"{len(cells)} cells, {len(registers)} registers")
+            if other:
+                oxs, oys, odrops = other[rail]
+                inside = (oxs >= box[0] - 1) & (oxs <= box[2] + 1) & (oys >= box[1] - 1) & (oys <= box[3] + 1)
+                if not inside.any():
+                    fail(f"{args.compare} has no {rail} pins in the box of {rail}{number}")
+                lines.append(f"    in {args.compare}: worst {odrops[inside].max():.3f}% "
+                             f"({args.scale * odrops[inside].max():.3f}%) in the box grown by 1 um")
             drivers = defaultdict(list)
             for register in registers:
                 if register not in clocks or clocks[register][1] is None:
