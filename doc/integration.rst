@@ -152,7 +152,9 @@ share left to the chip                 the requirement is 3% per rail at 1.25 ti
 
 Sign-off solved the drop with each bump as source points every 4 um on the M9 straps under its pad
 (signoff/euphorbia_hiz.toml, written by ``scripts/bump_sources.py``). A chip bump array that lands elsewhere changes
-these figures.
+these figures. The specification, section "Power grid", shows the drop maps of the first and the final grids at 1.25
+times virus power with their hot spots, what fixed each, and where the clock buffers of the hot spots' registers
+stand; the worst place of the block is the supply pin of the west mask SRAM.
 
 Hand-off files
 --------------
@@ -210,7 +212,6 @@ What rests on estimates
   (0.90 early, 1.10 late). Their power is 3 mW each given by hand on top of the model's, and their drop follows from
   that.
 - The power figures come from a virus run without cell delays, so glitch power is left out.
-- The sign-off DRC deck ran on a drawn share of the windows (36 of 121 in the tile, 311 of 1,551 at the top).
 
 What is open
 ------------
@@ -218,5 +219,7 @@ What is open
 - Flat timing over both levels reads +5.2 ps of setup at the top's ``bin_valid`` port paths, with the port budgets
   counted from the mean of every register of both levels (the tiles' registers arrive about 30 ps after the top's at
   SS); the top alone, with the tile's abstract, reads +23.8 ps.
-- IR maps of the first grids, before the hot-spot fixes, are not redrawn from runs that the current flow rebuilds.
-- No release run has been made.
+- The sign-off DRC deck checks a drawn share of the windows. Over the release run's draw and further draws with
+  other seeds (runs/012), 120 of the tile's 121 windows were checked (13 draws) and 794 of the top's 1,551 (5
+  draws). Of the 757 top windows never drawn, 413 lie wholly over a tile copy, whose layout is the tile's
+  stream-out; runs/012 names the tile's one window never drawn and counts the top's.

@@ -558,36 +558,96 @@ quarter of its area, so it gets straps of its own at 2.688 um, and it is still t
 Results
 ~~~~~~~
 
-Figures are sign-off's at the slow corner and the virus run's power. The top's figure at a tile is the worst drop that
-its map gives at the eight tiles. "Before" and "after" are the first grids and the present ones, measured in
-runs/007 on the earlier outline; "present" is the whole sign-off runs of runs/010 at the specified outline, with the
-spine's via stacks cut to seven rows of cuts to meet the M6 width rule (which raised the top's worst drop at the mask
-SRAMs by a fifth to a quarter in runs/009) and the tile 5% smaller at the same current.
+Figures are sign-off's at the slow corner and the virus run's power, and come from runs/012. "First" is the first
+grid of each level, rebuilt by the present flow on the present outline (``make ir-run GRID=first``, which builds
+both levels with ``flow/LEVEL/grid_first.tcl`` and runs sign-off's power and ir checks on them); "final" is the
+release run's whole sign-off of the present grids, whose layouts are those of runs/010. The first top grid holds the
+first-grid tile, so each tile copy counts there with the 8.44 mW of that tile's own run (8.62 mW on the final grid).
+The rows at 1.25 times come from ``scripts/ir_sum.py``, whose figure at a tile is the worst drop that the top's map
+gives at the eight tiles.
 
-==========================  ==========  ==========  ==========  ==========  ===========  ===========
-drop (% of 0.63 V)          VDD before  VSS before  VDD after   VSS after   VDD present  VSS present
-==========================  ==========  ==========  ==========  ==========  ===========  ===========
-tile                        1.058       1.052       0.502       0.539       0.412        0.394
-top, worst                  5.993       4.894       1.049       1.149       1.405        1.368
-top, at a tile              0.829       0.572       0.444       0.427       0.386        0.406
-tile and top at 1.25 times  2.358       2.030       1.159       1.208       0.997        0.999
-==========================  ==========  ==========  ==========  ==========  ===========  ===========
+====================================  =========  =========  =========  =========  ==========
+drop (% of 0.63 V)                    VDD first  VSS first  VDD final  VSS final  limit
+====================================  =========  =========  =========  =========  ==========
+tile, virus power                     0.850      0.791      0.412      0.394      0.6
+top, worst, virus power               6.139      4.462      1.405      1.368      1.8
+tile, 1.25 times                      1.062      0.989      0.515      0.493      --
+top at a tile, 1.25 times             0.909      0.824      0.482      0.507      --
+tile and top at a tile, 1.25 times    1.971      1.813      0.997      0.999      3.0
+top, worst, 1.25 times                7.674      5.578      1.756      1.709      3.0
+====================================  =========  =========  =========  =========  ==========
 
-Adding the top's worst drop instead of its drop at the tiles gives 2.27% and 2.20% at 1.25 times virus power, still
-under 3%.
+Adding the top's worst drop to the tile's instead of its drop at the tiles gives 2.27% and 2.20% on the final grids
+at 1.25 times virus power, still under 3%. Measured on the earlier outline before timing closure (runs/007), the
+first grids had dropped 1.058% and 1.052% in the tile and 5.993% and 4.894% at the top.
 
 The own check scripts/ir_sum.py reads the sign-off output folders of the tile and the top, scales both to 1.25 times
 virus power, adds the tile's worst drop to the top's drop at the tiles, and fails when that sum or the top's worst
-exceeds 3% on a rail::
+exceeds 3% on a rail; it fails on the first grids::
 
     scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz
 
-The maps give the drop of each rail from the voltage files of the runs/010 sign-off runs, VDD on the left and VSS on
-the right, from 0 (dark blue) to the worst drop of either rail (red), with the tiles grey at the top, where no cell
-pin of its own lies. They are drawn by scripts/ir_map.py (``--die`` with the level's die in um)::
+Maps before and after the hot-spot fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-    scripts/ir_map.py build/signoff/hiz_tile --die 100.764 100.98 --step 1 --zoom 3 --out doc/images/tile_ir.png
-    scripts/ir_map.py build/signoff/euphorbia_hiz --die 465.264 324.0 --step 2 --zoom 2 --out doc/images/top_ir.png
+``make ir-maps`` draws each level's maps at 1.25 times virus power from the voltage files of the two runs, first grid
+above and final grid below, VDD on the left and VSS on the right, on one scale from 0 (dark blue) to the worst drop of
+the first grid (red); the tiles are grey at the top, where no cell pin of its own lies. White boxes mark each run's
+hot spots, found by ``scripts/ir_hotspots.py``: in the tile, the groups of supply pins at 80% of the rail's worst drop
+or more; at the top, where the two mask SRAMs' own pins hold the VDD drop from 80% up on the first grid, the groups
+at 60% or more. The same script lists the cells and registers in each hot spot, follows each register's clock pin to
+its driver, and reads the final grid's drop in the same box.
 
-.. image:: images/tile_ir.png
-.. image:: images/top_ir.png
+.. image:: images/tile_ir_grids.png
+
+Tile, at 1.25 times virus power (hot spots of the first grid; boxes in um from the die's south-west corner):
+
+========  ========================  ============  ============  ==================================================
+spot      box                       first grid    final grid    clock drivers of its registers
+========  ========================  ============  ============  ==================================================
+VDD1      8.3-20.4, 93.7-94.8       1.062%        0.386%        2 registers, 2 leaf buffers, both inside
+VDD2      37.3-52.8, 93.2-96.9      0.976%        0.482%        7 registers, 4 leaf buffers, 3 inside
+VDD3      7.1-18.1, 57.0-58.0       0.967%        0.436%        2 registers, 1 leaf buffer, inside
+VSS1      37.3-52.8, 92.9-97.2      0.989%        0.467%        5 registers, 3 leaf buffers, 2 inside
+VSS2      6.6-18.6, 57.2-57.8       0.957%        0.413%        3 registers, 2 leaf buffers, both inside
+VSS3      15.4-20.0, 94.5-95.0      0.915%        0.336%        3 registers, 2 leaf buffers, both inside
+========  ========================  ============  ============  ==================================================
+
+Each tile hot spot is a run of rails in a busy row, and all six share one cause: with M5, M6 and M7 all 10.8 um apart,
+the current of a busy square ran far along its rails to an M5 tap, along M5 to an M6 crossing and along M6 to an M7
+pin. The same change fixed each of them: M5 at 5.376 um, M6 at 8.064 um and M7 at 2.688 um (the derivation above),
+which cut the drop in each of the six boxes by 51 to 64%. The final grid's own hot spots (lower row) lie
+elsewhere, around (41, 30) and (52, 96), at 0.515% and below.
+
+.. image:: images/top_ir_grids.png
+
+Top, at 1.25 times virus power (hot spots of the first grid):
+
+========  ========================  ============  ============  ==================================================
+spot      box                       first grid    final grid    clock drivers of its registers
+========  ========================  ============  ============  ==================================================
+VDD1      pin of mask SRAM 0        7.674%        1.757%        none (an SRAM's supply pin)
+VDD2      pin of mask SRAM 1        6.749%        1.744%        none (an SRAM's supply pin)
+VDD3      329.4-389.3, 172.3-185.2  5.943%        1.034%        300 registers, 17 leaf buffers, 14 inside
+VDD4      357.0-393.8, 137.2-154.4  5.495%        0.905%        2 registers, 2 leaf buffers, both outside
+VSS1      329.4-389.3, 151.5-168.2  5.578%        1.710%        331 registers, 15 leaf buffers, 14 inside
+VSS2      296.6-308.5, 184.4-197.9  4.825%        0.854%        125 registers, 6 leaf buffers, all inside
+VSS3      157.5-169.4, 116.4-131.5  4.654%        0.802%        107 registers, 8 leaf buffers, 6 inside
+VSS4      296.6-308.5, 116.4-121.8  4.492%        0.593%        29 registers, 3 leaf buffers, 2 inside
+========  ========================  ============  ============  ==================================================
+
+All eight lie in the spine, where the first grid's M6 straps, running east to west like M8, met M8 only where they
+happened to overlap, so that the spine's rails and the SRAM pins were fed from far away. The spine areas (VDD3, VDD4,
+VSS2 to VSS4) were fixed by joining M5 to M8 through a via stack at every crossing and taking M6 out of the spine;
+that cut their drop by 82 to 87%. The mask SRAMs' pins (VDD1, VDD2 and the worst point of VSS1) were fixed by the same
+stacks and by straps of their own at 2.688 um, which cut their drop by 69 to 77%; they remain the worst places of the
+top on the final grid.
+
+Where the clock buffers stand: every register in these hot spots is clocked by a leaf buffer (``BUFx12``) of the
+tree, and in all but one hot spot the buffers stand inside the hot spot with their registers, at a median of 0.8 to
+1.5 um from them in the tile and 3.2 to 4.3 um at the top (Manhattan distance between cell origins). The exception is
+the top's VDD4, which holds the mask SRAMs' neighbourhood and only two registers, whose buffers stand 26 um away.
+Moving a buffer out of its hot spot would lengthen its leaf net and add insertion delay and skew against their caps
+(the top's tree reads 538 ps against 646 ps), so the buffers were left with their registers and the grids were
+changed under them; the same buffers now sit at the final grid's drops in the table. The final
+grid's own hot spots are listed by ``make ir-maps`` in build/ir-maps/LEVEL-final.txt.
