@@ -31,4 +31,7 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 010B   euphorbia_hiz   sign-off      +8.2       0          +12.5       --        --         --           010-outline.rst
 010C   euphorbia_hiz   sign-off      +23.8      0          +8.3        13        0          3,968        010-outline.rst
 011    both            hand-off      --         --         --          --        --         --           011-handoff.rst
+012    hiz_tile        sign-off      +10.2      0          +8.0        1         0          6,727        012-release.rst
+012    euphorbia_hiz   sign-off      +23.8      0          +8.3        13        0          3,968        012-release.rst
+012    both            first grids   --         --         --          --        --         --           012-release.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================

@@ -14,10 +14,12 @@ dispatcher and the AXI4-Lite registers.
 The routed top and tile of runs/010, drawn by `flow/picture.tcl`: tiles 0 to 3 north of the SRAM spine, tiles 4 to 7
 mirrored south of it; the tile has all its pins on the south edge, which faces the spine.
 
-**Both levels are signed off at the specified outline (runs/010, layouts of commit b371e67):** the tile is 100.76 x
-100.98 um at 67.9% utilization and the top 465.26 x 324.00 um, within the die-area goals of 10,250 um2 and
-152,000 um2. The whole sign-off runs of `hiz_tile` and of `euphorbia_hiz` each ended `SIGNOFF PASS`, and
-`signoff/pending` is empty. The RTL is frozen at commit 40b4d74.
+**Release 1.0 is commit b50b73b, signed off at both levels with the release bars (runs/012):** from a clean clone of
+that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, and the whole sign-off runs ended `SIGNOFF
+PASS hiz_tile: 28 passed` and `SIGNOFF PASS euphorbia_hiz: 30 passed`; the project's own checks passed. The layouts
+are those of runs/010 (commit b371e67): the tile is 100.76 x 100.98 um at 67.9% utilization and the top 465.26 x
+324.00 um, within the die-area goals of 10,250 um2 and 152,000 um2. `signoff/pending` is empty. The RTL is frozen at
+commit 40b4d74.
 
 ## Documents
 
@@ -34,35 +36,38 @@ mirrored south of it; the tile has all its pins on the south edge, which faces t
 
 ## Targets and results
 
-The figures come from the runs named in the last column, whose records in runs/ give the commit each was made on. The
-layout and sign-off figures of runs/010 are from the layouts built at commit b371e67.
+The figures come from the runs named in the last column, whose records in runs/ give the commit each was made on.
+runs/012 is the release run of commit b50b73b, whose layouts equal those built at commit b371e67 for runs/010 (same
+DEF and netlists; the GDS differs only in time stamps), and every sign-off figure of it equals runs/010's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample tests per cycle (virus) | at least 511.86 | 512 | bench `virus`, runs/010 (sign-off) |
-| dispatch per cycle, one bin | at least 1.0 | 1.0 | bench `virus`, runs/010 (sign-off) |
-| dispatch per cycle, consecutive full bins | at least 1.0 | 1.0 | bench `multibin`, runs/010 (sign-off) |
-| records per cycle, one-cell primitives | 1.0 | 1.0 | bench `cells`, runs/010 (sign-off) |
-| tile cells at synthesis | about 38,000 | 37,500 | runs/001, runs/010 |
-| top's own cells at synthesis | about 30,000 | 15,847 | runs/010 (sign-off) |
-| logic cells of both levels | about 318,000 | 312,893 | runs/010 (sign-off, `levels`) |
+| sample tests per cycle (virus) | at least 511.86 | 512 | bench `virus`, runs/012 (release sign-off) |
+| dispatch per cycle, one bin | at least 1.0 | 1.0 | bench `virus`, runs/012 (release sign-off) |
+| dispatch per cycle, consecutive full bins | at least 1.0 | 1.0 | bench `multibin`, runs/012 (release sign-off) |
+| records per cycle, one-cell primitives | 1.0 | 1.0 | bench `cells`, runs/012 (release sign-off) |
+| tile cells at synthesis | about 38,000 | 37,500 | runs/001, runs/012 |
+| top's own cells at synthesis | about 30,000 | 15,847 | runs/012 (release sign-off) |
+| logic cells of both levels | about 318,000 | 312,893 | runs/012 (release sign-off, `levels`) |
 | placed WNS at SS, func and capture | at least -36 ps | tile +19.5 ps, top +11.9 ps | runs/003 |
-| tile setup and hold, every mode and corner | met | +10.2 ps, +8.0 ps | runs/010 (sign-off) |
-| top setup and hold, every mode and corner | met | +23.8 ps, +8.3 ps | runs/010 (sign-off) |
-| both levels flat, every mode, SS and FF | met | setup +5.2 ps (a top port path; +5.7 ps inside a tile), hold +8.1 ps | runs/010 (`scripts/flat_timing.tcl`) |
-| tile insertion delay, skew | 380 ps, 60 ps | 222 ps mean, 21.7 ps | runs/010 (sign-off) |
-| top insertion delay, skew across levels | 646 ps, 120 ps | 538.1 ps, 68.7 ps | runs/010 (`scripts/clock_report.tcl`) |
-| SLVT share | at most 25% | tile 20.1%, top 6.9% | runs/010 (`scripts/slvt_share.py`) |
-| tile die area | at most 10,250 um2 | 10,175 um2 (100.76 x 100.98 um) | runs/010 (sign-off, `goals`) |
-| top die area | at most 152,000 um2 | 150,745 um2 (465.26 x 324.00 um) | runs/010 (sign-off, `goals`) |
-| tile utilization, aspect ratio | 68%, at most 1.2 | 67.9% (67.8% by the floorplan check), 1.002 | runs/010 (sign-off, `check-routed-floorplan`) |
-| channels between tiles | at most 12 um | 11.99 um | runs/010 (`check-floorplan`) |
-| static IR drop at virus power, per rail | tile 0.6%, top 1.8% | tile 0.41%, top 1.41% | runs/010 (sign-off) |
-| static IR drop at 1.25 times virus power, both levels | 3% | 1.00%; 2.27% with the top's worst | runs/010 (`scripts/ir_sum.py`) |
-| virus power at SS | none | tile 8.62 mW, top 138.3 mW with its eight tiles | runs/010 (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 17, tile 29 and 19 | runs/010 (sign-off) |
-| coverage of lines and branches | 90% | 100% and 100% at both levels | runs/010 (sign-off) |
-| DRC, LVS | clean | clean at both levels | runs/010 (sign-off) |
+| tile setup and hold, every mode and corner | met | +10.2 ps, +8.0 ps | runs/012 (release sign-off) |
+| top setup and hold, every mode and corner | met | +23.8 ps, +8.3 ps | runs/012 (release sign-off) |
+| both levels flat, every mode, SS and FF | met | setup +5.2 ps (a top port path; +5.7 ps inside a tile), hold +8.1 ps | runs/012 (`scripts/flat_timing.tcl`) |
+| tile insertion delay, skew | 380 ps, 60 ps | 222 ps mean, 21.7 ps | runs/012 (release sign-off) |
+| top insertion delay, skew across levels | 646 ps, 120 ps | 538.1 ps, 68.7 ps | runs/012 (`scripts/clock_report.tcl`) |
+| SLVT share | at most 25% | tile 20.1%, top 6.9% | runs/012 (`scripts/slvt_share.py`) |
+| tile die area | at most 10,250 um2 | 10,175 um2 (100.76 x 100.98 um) | runs/012 (release sign-off, `goals`) |
+| top die area | at most 152,000 um2 | 150,745 um2 (465.26 x 324.00 um) | runs/012 (release sign-off, `goals`) |
+| tile utilization, aspect ratio | 68%, at most 1.2 | 67.9% (67.8% by the floorplan check), 1.002 | runs/012 (release sign-off, `check-routed-floorplan`) |
+| channels between tiles | at most 12 um | 11.99 um | runs/012 (`check-floorplan`) |
+| static IR drop at virus power, per rail | tile 0.6%, top 1.8% | tile 0.41%, top 1.41% | runs/012 (release sign-off) |
+| static IR drop at 1.25 times virus power, both levels | 3% | 1.00%; 2.27% with the top's worst | runs/012 (`scripts/ir_sum.py`) |
+| the same on the first grids, before the hot-spot fixes | none | 1.97%; top worst alone 7.67% | runs/012 (`make ir-run GRID=first`) |
+| virus power at SS | none | tile 8.62 mW, top 138.3 mW with its eight tiles | runs/012 (release sign-off) |
+| mutants caught | 26 of 30, 14 of 20 | top 26 and 17, tile 29 and 19 | runs/012 (release sign-off) |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | runs/012 (release sign-off) |
+| DRC, LVS | clean | clean at both levels | runs/012 (release sign-off) |
+| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 794 of 1,551 (51.2%, 5 draws) | runs/012 (`make drc-draws`) |
 
 Figures that include the SRAMs rest on their typical-only Liberty views and are estimates.
 
@@ -73,7 +78,10 @@ with twelve runs that meets both throughput goals, coverage and mutants at both 
 placed, stitched, routed and streamed out from committed files at the specified outline, the whole sign-off runs of
 the tile and the top (`SIGNOFF PASS`, die-area goals included), the three-step equivalence of the routed netlists with
 the RTL, the scan shift, capture and reset simulations, flat timing across both levels with every tile copy
-annotated, clock insertion and skew, SLVT share, IR drop at both levels and the routed utilization check.
+annotated, clock insertion and skew, SLVT share, IR drop at both levels and the routed utilization check; the
+hand-off views (`make handoff`), the tile abstract's accuracy and the integration notes; the IR maps of the first and
+the final grids at 1.25 times virus power with their hot spots; release 1.0 (commit b50b73b), whose release run
+passed the whole sign-off with `--release` at both levels, and DRC draws with further seeds.
 
 Open and weak points:
 
@@ -84,10 +92,13 @@ Open and weak points:
   is listed with its reason in tb/README.rst.
 - The SRAMs have typical views only and a power of 3 mW each given by hand: their timing, power and IR drop are
   estimates.
-- The sign-off DRC ran its deck on a drawn share of the windows (36 of 121 in the tile, 311 of 1,551 at the top).
-- Hand-off: `make handoff` builds every view that the requirements name, but the first grids' IR maps are not
-  redrawn by the present flow, and no release run has been made.
-  The tile's abstract reads within 0.7 ps of flat timing at the worst paths across its edges (runs/011).
+- The sign-off DRC deck checks a drawn share of the windows in each run (36 of 121 in the tile, 311 of 1,551 at the
+  top). Over the release run's draw and further seeds, one tile window and 757 top windows (413 of them wholly
+  over a tile copy) were never drawn; runs/012 names the tile's and counts the top's by the macro they lie over.
+- The tile's abstract was compared with flat timing at the worst path of each kind across its edges only (within
+  0.7 ps, runs/011).
+- The first grids' IR maps are drawn on the present outline and flow, not the earlier outline where those grids were
+  first built.
 - The top holds 15,847 cells of its own at synthesis against the plan's 30,000 or so; both levels together hold
   312,893 logic cells against about 318,000.
 
@@ -100,7 +111,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow at full size through detailed routing at both levels with its results held to `signoff/pending`
 (`scripts/flow_gate.py`), the floorplan checks (placed and routed), the bump check, `signoff run --early` on each
-placed level and the equivalence check of the routed netlists against the RTL. `make signoff` rebuilds every level to GDS and runs the whole sign-off.
+placed level and the equivalence check of the routed netlists against the RTL. `make signoff` rebuilds every level to
+GDS and runs the whole sign-off and the own checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
 The project's own checks stand beside the sign-off command for what it does not measure: `make check-floorplan`
 (outlines, channels, pins and chains), `make check-routed-floorplan` (the routed tile's utilization and aspect
@@ -108,15 +120,22 @@ ratio), `make check-bumps` (the power table's bump sources against the routed to
 and reset X simulations), `make equiv` (RTL to stitched netlist, stitched to the netlist with the copied clock gates,
 that to the routed netlist), `make LEVEL=... clock-report` and `flat-timing`, `scripts/flow_gate.py`,
 `scripts/slvt_share.py`, `scripts/ir_sum.py`, `scripts/ir_map.py`, `scripts/grid_tracks.py`, `make abstract-accuracy`
-(the tile's timing abstract against flat timing at the paths across its edges) and the manifest check of `make
-handoff`. Each was seen to
+(the tile's timing abstract against flat timing at the paths across its edges), the manifest check of `make
+handoff`, `scripts/ir_hotspots.py` (`make ir-maps`) and `scripts/drc_windows.py` (`make drc-draws`). Each was seen to
 fail on a bad input, several through a target of their own: `check-floorplan-bad`, `scan-shift-broken`,
-`capture-sim-open-gate`, `equiv-broken` (with `BREAK_STEP=rtl`, `clones` or `layout`) and `flat-timing-bad`; the
+`capture-sim-open-gate`, `equiv-broken` (with `BREAK_STEP=rtl`, `clones` or `layout`), `flat-timing-bad`,
+`ir-hotspots-bad` and `drc-windows-bad`; the
 routed floorplan check failed on the earlier 64.5% tile and the bump check on the earlier die's table (runs/010).
 
 `make handoff` builds the hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty at SS, TT and FF,
 netlists with and without supply pins, SPEF, an SDC for each mode with its budget references named, the virus
 activity over its power window as VCD, and a manifest); doc/integration.rst says what each is for.
+
+`GRID=first` builds any goal with the first power grids (`flow/LEVEL/grid_first.tcl`) in build/grid-first, a copy of
+the root by links, leaving build/ as it is: `make ir-run GRID=first` and `make ir-run` run sign-off's power and IR
+drop checks on the first and the final grids, and `make ir-maps` draws both on one scale with their hot spots. `make
+drc-draws DRC_SEEDS="1 2 3"` runs the sign-off DRC deck again with other draws of windows and counts the windows
+checked over all draws.
 
 The project needs the `signoff` command, which is its sign-off, the ASAP7 platform in `$FLOW_HOME`, Python 3 with
 pytest, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which
@@ -124,6 +143,10 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 
 ## Releases
 
-No release has been made. Release 1.0 waits for a release run (`make signoff` and the whole sign-off with
-`--release` at both levels from a clean checkout of the release commit) and for the hand-off items that are still
-open: IR maps of the first grids rebuilt by the present flow.
+| release | commit | release run | verdicts |
+|---|---|---|---|
+| 1.0 | b50b73b | runs/012: `make signoff THREADS=8 CI_JOBS=4 SIGNOFF_FLAGS=--release` from a clean clone | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz: 30 passed`, own checks passed |
+
+Release 1.0 is tagged `release-1.0` and hands off what `make handoff` builds from that commit (doc/integration.rst). Commits after it change
+records, documents, and the scripts and make targets that count DRC windows and list IR hot spots, not the design, its constraints or
+its layout flow.
