@@ -219,7 +219,7 @@ What is open
 - Flat timing over both levels reads +5.2 ps of setup at the top's ``bin_valid`` port paths, with the port budgets
   counted from the mean of every register of both levels (the tiles' registers arrive about 30 ps after the top's at
   SS); the top alone, with the tile's abstract, reads +23.8 ps.
-- The sign-off DRC deck checks a drawn share of the windows. Over the release run's draw and further draws with
-  other seeds (runs/012), 120 of the tile's 121 windows were checked (13 draws) and 794 of the top's 1,551 (5
-  draws). Of the 757 top windows never drawn, 413 lie wholly over a tile copy, whose layout is the tile's
-  stream-out; runs/012 names the tile's one window never drawn and counts the top's.
+- The sign-off DRC deck checks a drawn share of the windows. Over the default draw and further draws with
+  other seeds (runs/012), 120 of the tile's 121 windows were checked (13 draws) and 866 of the top's 1,551 (6
+  draws). Of the 685 top windows never drawn, 376 lie wholly over a tile copy, whose layout is the tile's
+  stream-out; runs/012 lists every window never drawn.

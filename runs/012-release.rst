@@ -99,23 +99,30 @@ so the second try reused them; the rest ran again:
 DRC with other draws of windows
 -------------------------------
 
-The deck checks 36 of the tile's 121 windows and 311 of the top's 1,551 in a run, and ``--seed`` draws others. The
-draws ran with the commands of ``make drc-draws`` (``signoff run ... --only drc --seed N``) on the layouts of the
-working tree, whose DEF is the release run's and whose GDS differs from it only in time stamps, for seeds 1 to 12 on
-the tile and 1 to 5 on the top (seeds 6 to 8 had not ended when the machine holding the build folder was shut
-down, and were lost with it) on the top. ``scripts/drc_windows.py`` (commit 9cfe176) placed every window cut of each
-run and counted the windows over the runs together with the draw of runs/010's whole run, which the release run's
-equals (same die, same wires, same default seed). Every run passed, with no judged marker.
+The deck checks 36 of the tile's 121 windows and 311 of the top's 1,551 in a run, and ``--seed`` draws others.
+``scripts/drc_windows.py`` (commit 9cfe176) places every window cut of each run and counts the windows over the
+runs together.
 
-Tile: the whole run's draw and seeds 1 to 12, 13 draws, checked 120 of the 121 windows (99.2%). The one window
-never drawn is row 0, column 9 (x 82.44 to 91.60 um, y 0 to 9.18 um), on the die's lower edge.
+First draws. On the layouts of the working tree, whose DEF was the release run's and whose GDS differed from it only
+in time stamps, the tile ran with seeds 1 to 12 and the top with seeds 1 to 5, all with the commands of ``make
+drc-draws`` (``signoff run ... --only drc --seed N``); counted with the draw of runs/010's whole run, they gave 120 of
+the tile's 121 windows and, over that draw and seeds 1 to 4, 794 of the top's 1,551. That build folder was lost when
+the machine was shut down, before seed 5 was counted.
 
-Top: the windows were counted over the whole run's draw and seeds 1 to 4, five draws: 794 of the 1,551 windows
-(51.2%) were checked and 757 never drawn. Of those, 413 lie wholly over a ``hiz_tile`` copy, whose layout is the
-tile's stream-out, unchanged, drawn above; 16 lie wholly over a ``fakeram_256x128`` and none over a mask SRAM; the
-other 328 hold top logic, channels or macro edges. Seed 5 passed, but its windows were not counted: its run folder was
-lost with the build folder before ``scripts/drc_windows.py`` ran on it. The list of the top's windows never drawn was
-lost with it; only the counts above were kept.
+Second draws. Both levels were then rebuilt from committed files at commit 86ce70d (the flow's final timing equal to
+the release run's: top setup +21.6 ps and hold +10.0 ps), and the draws ran again with the same commands: each
+level's default draw (``--only drc`` with no seed, into build/signoff/LEVEL), the tile with seeds 1 to 12 at three
+or two threads and the top with seeds 1 to 5 at four. Every run passed, with no judged marker; a top run took 94 to
+105 minutes and a tile run 17 to 26. The counts after the top's seed 4 were those of the first draws (794 windows,
+757 never drawn), and the tile's were the same too. The lists below, committed as written by the script, are from
+these runs.
+
+- Tile, runs/012-drc-windows-tile.txt: 13 draws checked 120 of the 121 windows (99.2%). The one window never drawn
+  is row 0, column 9 (x 82.44 to 91.60 um, y 0 to 9.18 um), on the die's lower edge.
+- Top, runs/012-drc-windows-top.txt: 6 draws checked 866 of the 1,551 windows (55.8%); the last draw added 72. Of
+  the 685 never drawn, 376 lie wholly over a ``hiz_tile`` copy, whose layout is the tile's stream-out, unchanged,
+  drawn above; 16 lie wholly over a ``fakeram_256x128`` and none over a mask SRAM; the other 293 hold top logic,
+  channels or macro edges. The file lists every one by row and column.
 
 IR maps of the first and the final grids
 ----------------------------------------
@@ -154,4 +161,5 @@ tile and top at a tile      1.971       1.813       0.997       0.999
 ``scripts/drc_windows.py`` on a run folder with one window cut taken away (``make drc-windows-bad``).
 
 Not covered: the first grids are drawn on the present outline and flow, not on the earlier outline where they were
-first built (runs/007 gives those figures); the DRC draws leave the windows listed above unchecked.
+first built (runs/007 gives those figures); the DRC draws leave the windows listed in runs/012-drc-windows-tile.txt
+and runs/012-drc-windows-top.txt unchecked.

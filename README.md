@@ -67,7 +67,7 @@ DEF and netlists; the GDS differs only in time stamps), and every sign-off figur
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 17, tile 29 and 19 | runs/012 (release sign-off) |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | runs/012 (release sign-off) |
 | DRC, LVS | clean | clean at both levels | runs/012 (release sign-off) |
-| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 794 of 1,551 (51.2%, 5 draws) | runs/012 (`make drc-draws`) |
+| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 866 of 1,551 (55.8%, 6 draws) | runs/012 (`make drc-draws`) |
 
 Figures that include the SRAMs rest on their typical-only Liberty views and are estimates.
 
@@ -93,8 +93,8 @@ Open and weak points:
 - The SRAMs have typical views only and a power of 3 mW each given by hand: their timing, power and IR drop are
   estimates.
 - The sign-off DRC deck checks a drawn share of the windows in each run (36 of 121 in the tile, 311 of 1,551 at the
-  top). Over the release run's draw and further seeds, one tile window and 757 top windows (413 of them wholly
-  over a tile copy) were never drawn; runs/012 names the tile's and counts the top's by the macro they lie over.
+  top). Over the default draw and further seeds, one tile window and 685 top windows (376 of them wholly
+  over a tile copy) were never drawn; runs/012 lists them.
 - The tile's abstract was compared with flat timing at the worst path of each kind across its edges only (within
   0.7 ps, runs/011).
 - The first grids' IR maps are drawn on the present outline and flow, not the earlier outline where those grids were
