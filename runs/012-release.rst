@@ -109,10 +109,11 @@ drc-draws`` (``signoff run ... --only drc --seed N``); counted with the draw of 
 the tile's 121 windows and, over that draw and seeds 1 to 4, 794 of the top's 1,551. That build folder was lost when
 the machine was shut down, before seed 5 was counted.
 
-Second draws. Both levels were then rebuilt from committed files at commit 86ce70d (the flow's final timing equal to
-the release run's: top setup +21.6 ps and hold +10.0 ps), and the draws ran again with the same commands: each
+Second draws. Both levels were then rebuilt from committed files at commit 9cfe176 (the commits after it change
+documents only; the flow's final timing equal to the release run's: top setup +21.6 ps and hold +10.0 ps), and the draws ran again with the same commands: each
 level's default draw (``--only drc`` with no seed, into build/signoff/LEVEL), the tile with seeds 1 to 12 at three
-or two threads and the top with seeds 1 to 5 at four. Every run passed, with no judged marker; a top run took 94 to
+or two threads and the top with seeds 1 to 5 at four. Every run passed, with no judged marker (each run's notes count markers in rules that stock blocks break too,
+which sign-off does not judge: 17,833 to 19,200 a tile run, 281,897 to 293,857 a top run); a top run took 94 to
 105 minutes and a tile run 17 to 26. The counts after the top's seed 4 were those of the first draws (794 windows,
 757 never drawn), and the tile's were the same too. The lists below, committed as written by the script, are from
 these runs.
