@@ -147,6 +147,6 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 |---|---|---|---|
 | 1.0 | b50b73b | runs/012: `make signoff THREADS=8 CI_JOBS=4 SIGNOFF_FLAGS=--release` from a clean clone | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz: 30 passed`, own checks passed |
 
-Release 1.0 is tagged `release-1.0` and hands off what `make handoff` builds from that commit (doc/integration.rst). Commits after it change
-records, documents, and the scripts and make targets that count DRC windows and list IR hot spots, not the design, its constraints or
-its layout flow.
+Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
+(doc/integration.rst). Commits after it change records, documents, and the scripts and make targets that count DRC windows, list IR
+hot spots and run the first grids' IR checks, not the design, its constraints or its layout flow.
