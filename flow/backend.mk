@@ -253,3 +253,22 @@ ir-hotspots-bad:
 	else \
 	  echo "pass: the hot-spot listing failed on a DEF without the hot spots' cells"; \
 	fi
+
+# The five worst setup paths at SS and hold paths at FF over every mode: the tile alone, the top with the tile
+# views and both levels flat, each session in build/records/worst-paths, with the table copied to the run records
+WORST_PATHS := build/records/worst-paths
+LAYOUTS ?= build
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS)/logs
+	for group in tile top flat; do \
+	  level=euphorbia_hiz; [ $$group != tile ] || level=hiz_tile; \
+	  for mode in $(MODES); do \
+	    for corner in slow fast; do \
+	      $(call run_layout,$$level,scripts/worst_paths.tcl,$(WORST_PATHS)/logs/$${group}_$${mode}_$$corner.log,GROUP=$$group MODE=$$mode CORNER=$$corner LAYOUTS=$(LAYOUTS) OUT=$(WORST_PATHS)); \
+	    done; \
+	  done; \
+	done
+	$(call run_layout,euphorbia_hiz,scripts/worst_paths.tcl,$(WORST_PATHS)/logs/table.log,STEP=table OUT=$(WORST_PATHS))
+	cp $(WORST_PATHS)/worst-paths.txt runs/013-worst-paths.txt
+
