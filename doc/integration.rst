@@ -205,6 +205,24 @@ abstract's error is small against the margin. The comparison covers the worst pa
 across the edge. Inside a tile, flat timing reads +8.1 ps of hold at FF, as the tile alone does (+8.0 ps at
 sign-off).
 
+Crosstalk
+---------
+
+Sign-off times the block without crosstalk, and no crosstalk analysis has been run on it. The block's long nets are
+the 281-bit record broadcast along the spine and from the four column registers to the tiles, the tiles' result and
+credit returns to the collector and the broadcast, and the binner and dispatch links between the edge pins and their
+registers. runs/013 lists them on the routed top of release 1.0 (rebuilt from commit 9cfe176) with their lengths,
+layers, closest neighbours and slack, and the specification, section "Long nets", gives the summary. A bound of the
+coupled delay change, with every neighbour switching at once, is covered by the hold slack of every bus and by the
+setup slack of all but two. On the slice-to-column broadcast and the result return it exceeds the setup slack by up
+to 24.6 ps, on one bit each.
+
+At the edges, the binner link's bits run beside each other on M6 for up to 103 um between the west pins and the
+ingress registers (``bin_data[44]`` beside ``bin_data[157]``, 4.2 fF), and the port budgets hold no margin for
+crosstalk. Keep your own wires to the ``bin_*`` and ``disp_*`` pins from running long beside each other, or time
+them with crosstalk at chip level. Since the block uses M1 to M9 over its whole die and the chip routes no wire across
+it, no chip wire runs beside these nets inside the block.
+
 What rests on estimates
 -----------------------
 

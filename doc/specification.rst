@@ -429,6 +429,60 @@ dispatcher towards the east, and ingress and the AXI4-Lite registers at the west
 on the west edge and dispatch on the east. Signals route to M7, and M8 and M9 carry only power, with dense straps under
 the VDD and VSS bumps at a 50 um pitch. The top's GDS instantiates each tile's own stream-out as a cell, unchanged.
 
+Long nets
+~~~~~~~~~
+
+The top's longest signal wires are the record broadcast, the tiles' returns and the two links. The record leaves
+the slice register as 281 bits (the 270 record bits that are stored, the index, first and parity flags and valid),
+runs along the spine to the four column registers, and each column register drives the pins of its north and its
+south tile, which face the spine. The 34 reserved record bits are tied low at the tile pins. Each tile returns its
+valid and mask bits to the collector's result registers and its credit to the broadcast's counters. Its result
+index and parity outputs load nothing at the top, because the collector compares them only in simulation checks.
+The binner link runs from the west pins to the ingress registers, and the dispatch link from the dispatcher's output
+register to the east pins. Repair has split every long wire into nets between repeaters.
+
+The table gives them on the routed top of release 1.0 rebuilt from commit 9cfe176, as ``make long-nets`` reads it
+(runs/013). Lengths are those of single nets. The slack is the worst of any path through the bit in functional mode,
+setup at SS and hold at FF, with 5% derate, on the layout's own extraction. The estimate and the slack are both
+those of the bit whose slack less estimate is least.
+
+============================  =====  =====  =================  ======================  ============  ===========
+bus                           bits   nets   length (um)        layers, share of wire   setup at SS   hold at FF
+                                            min, median, max                           (est.), ps    (est.), ps
+============================  =====  =====  =================  ======================  ============  ===========
+record, slice to columns      281    3,570  0.1, 30.2, 82.6    M4 31%, M6 31%, M2 22%  65.9 (90.5)   27.4 (7.0)
+record, columns to tiles      1,124  5,320  0.1, 22.4, 105.0   M3 35%, M5 35%, M7 13%  102.4 (50.2)  30.7 (0.0)
+results, tiles to collector   40     176    0.3, 33.4, 70.8    M4 28%, M6 27%, M2 22%  67.7 (91.8)   58.3 (4.2)
+credits, tiles to broadcast   8      35     4.4, 36.6, 64.5    M6 35%, M4 25%, M5 18%  62.0 (49.9)   80.5 (1.4)
+binner link, west edge        288    958    0.1, 22.2, 135.0   M4 39%, M6 36%, M2 20%  24.8 (4.5)    24.9 (14.2)
+dispatch link, east edge      66     246    0.1, 1.3, 70.9     M4 53%, M2 26%, M6 13%  44.0 (21.4)   11.0 (0.0)
+============================  =====  =====  =================  ======================  ============  ===========
+
+Sign-off times the extracted wires without crosstalk, and the layout tool's crosstalk padding of hold was turned off
+at the top (runs/006), so no step of the flow has analysed the coupling between these nets. What bounds the risk is
+as follows:
+
+- Every bus is registered at the top within one gate: the record and the returns are launched by registers (the
+  tiles' through an inverter and an output buffer) and captured by registers, the result valid bits and the credits
+  through the collector's and the counters' logic. ``bin_ready`` and ``disp_valid`` are each the AND of two
+  registers.
+- The neighbours are mostly bits of the same bus, launched on the same edge: 69% of the coupling of the record nets
+  and of the dispatch link, 89% of the binner link's. Their transitions can therefore align.
+- The longest parallel runs are those of the binner link on M6 at two tracks (0.096 um between edges):
+  ``bin_data[44]`` beside ``bin_data[157]`` for 102.9 um, 4.2 fF extracted. At the next track (0.032 um) the longest
+  is ``bin_data[147]`` beside ``bin_data[148]`` for 41.9 um, 4.5 fF. These four nets have 75 ps or more of setup
+  and 27 ps or more of hold.
+- The estimate of the coupled delay change (in parentheses above) takes every neighbour of every net of the path to
+  switch at once against it for setup and with it for hold. Each net's change is its whole coupling capacitance from
+  the SPEF, times the driver's delay slope in its Liberty table plus half the wire's resistance to its farthest load.
+  Against that bound, hold is covered on every bus with at least 10.7 ps left, and setup on four buses with at
+  least 12.1 ps left. On the slice-to-column broadcast and the result return the bound exceeds the setup slack by up
+  to 24.6 ps and 24.1 ps, on one bit each (``slice_data[94]`` and tile 0's ``res_valid``), whose paths each pass seven
+  repeated nets of 3 to 6 fF of coupling.
+
+The estimate is a bound for comparison and not a crosstalk analysis, which the project has not run. The setup of the
+slice-to-column broadcast and of the result return is therefore not shown to hold with crosstalk.
+
 Budgets
 -------
 
@@ -445,8 +499,48 @@ SLVT share          at most 25% of cells at each level
 IR drop at virus    tile 0.6%, top 1.8% per rail                3% at 1.25 times virus power is 2.4% at virus
 power                                                           power, split because the drops add
 SRAM power          3 mW each
-cells               tile about 38,000, top about 30,000 own
+cells               tile about 38,000, top 15,847 own           the top's at synthesis, with SRAMs and tiles
+                                                                aside (below)
 ==================  ==========================================  =================================================
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The top holds 15,847 cells of its own at synthesis: 4,864 registers, 10,965 logic cells, 16 buffers on the
+``scan_out`` ports and 2 tie cells. Its netlist also instantiates the eight tile copies and the eight SRAMs, which
+make 15,863 instances in all. The count is that of the release run (runs/012) and of the layouts of release 1.0
+rebuilt from commit 9cfe176, which runs/013 divides by unit. Registers and the kit cells that the RTL instantiates
+carry their unit's instance name. The netlist is flat, so every other cell is given to the unit whose registers,
+SRAMs, tiles or ports it feeds, and the cells that feed several units are counted apart.
+
+======================  =========  ======  ============================================================
+unit                    registers  cells   what the registers hold
+======================  =========  ======  ============================================================
+``bin_ingress``         575        1,738   head and skid words of 286 bits (record, control and tag)
+``bin_ctrl``            84         330     bank state, last indices, tags, write and read indices
+``prim_buffer``         1          22      bank read select; the six record SRAMs besides
+``broadcast``           1,456      3,243   slice register and four column registers of 281 bits, credit
+                                           counters, fetch stage
+``result_collect``      2,098      7,713   32 slots, bin order queue, mask write stage, bank state
+``mask_buffer``         1          58      bank read select; the two mask SRAMs besides
+``dispatcher``          384        1,123   scan cursor, read and mask stages, output register and queue
+``axi_regs``            236        1,094   channel registers, control, scratch, three event counters
+``clock_ctrl`` (2)      20         111     capture counters; each holds its ``clock_gate`` and root mux
+``reset_sync`` (2)      4          12      two stages in each domain
+top level               5          26      tile resets, bypass bit; the ``scan_out`` buffers and a tie
+cells of several units  0          377
+all                     4,864      15,847
+======================  =========  ======  ============================================================
+
+The budget of about 30,000 own cells stood in this table from the first version of the specification, without a
+derivation, and no record of the project states what it counted, so what it assumed that the built top does not
+need cannot be told. The first synthesis of the complete top gave 15,183 cells with 4,681 registers (runs/001), and
+nothing was added to reach the earlier figure. Every unit of the Top table is present with its function: the
+ingress registers and skid word, the bank state, the six record SRAMs with their read select, the issue rule with
+eight credit counters and the slice and column registers, the 32 collector slots, the two mask SRAMs, the dispatcher
+with its output register and queue, the AXI4-Lite registers, a capture clock controller with its clock gate and root
+mux for each functional clock, and a reset synchronizer for each domain. The sign-off limits are locked, and their
+ceiling of 60,000 cells for the top was set as twice the earlier estimate of 30,000.
 
 Throughput
 ~~~~~~~~~~

@@ -272,3 +272,22 @@ worst-paths:
 	$(call run_layout,euphorbia_hiz,scripts/worst_paths.tcl,$(WORST_PATHS)/logs/table.log,STEP=table OUT=$(WORST_PATHS))
 	cp $(WORST_PATHS)/worst-paths.txt runs/013-worst-paths.txt
 
+# The top's long nets, the record broadcast, the tile returns and the two links: lengths and layers, the longest
+# parallel runs beside them, slack at SS and FF and an estimate of the coupled delay change, with the top's cells
+# by unit at synthesis, each step in build/records/crosstalk and the list copied to runs/013. It reads the routed
+# top as it stands and rebuilds nothing.
+LONG_NETS := build/records/crosstalk
+LONG_NETS_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(euphorbia_hiz_GDS_LEFS)
+.PHONY: long-nets
+long-nets: scripts/long_nets.py scripts/long_nets.tcl
+	@mkdir -p $(LONG_NETS)
+	$(PYTHON) scripts/long_nets.py units build/euphorbia_hiz/synth/synth.v --out $(LONG_NETS)/units.txt
+	$(PYTHON) scripts/long_nets.py select build/euphorbia_hiz/final/final.def --lef $(LONG_NETS_LEFS) --out $(LONG_NETS)/nets.txt
+	for corner in slow fast; do \
+	  $(call run_layout,euphorbia_hiz,scripts/long_nets.tcl,$(LONG_NETS)/slack_$$corner.log,CORNER=$$corner NETS=$(LONG_NETS)/nets.txt OUT=$(LONG_NETS)/slack_$$corner.txt); \
+	done
+	$(PYTHON) scripts/long_nets.py report build/euphorbia_hiz/final/final.def --lef $(LONG_NETS_LEFS) \
+	  --spef build/euphorbia_hiz/final/final.spef --rules $(PLATFORM)/rcx_patterns.rules --tile-views build/hiz_tile/views \
+	  --slow $(LONG_NETS)/slack_slow.txt --fast $(LONG_NETS)/slack_fast.txt --units $(LONG_NETS)/units.txt \
+	  --out $(LONG_NETS)/long-nets.txt
+	cp $(LONG_NETS)/long-nets.txt runs/013-long-nets.txt
