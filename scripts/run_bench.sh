@@ -17,7 +17,7 @@ start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal --top-module tb -j "$threads" -O3 \
     --Mdir "$build/obj" -o tb_sim -f "$design_list" -f tb/euphorbia_hiz_tb.f \
     -v "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-    -v "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" \
+    -v "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "0 passed, 1 failed"
