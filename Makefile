@@ -274,6 +274,9 @@ ci-signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff-$$level; \
 	done
+	@echo "== Sign-off of the ECO's patched sources and bench"
+	$(MAKE) eco-src
+	signoff run signoff/euphorbia_hiz_$(ECO_NAME).toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff-$(ECO_NAME)
 
 ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
 	@echo "== Flow results against the pending list"
@@ -281,7 +284,8 @@ ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/final.v)
 	$(MAKE) check-floorplan check-routed-floorplan check-bumps early equiv
 
-# Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
+# Every level from a clean checkout to GDS, the whole sign-off and the project's own checks, then the ECO of
+# release 1.1 on the routed top, its sign-off and its own checks
 # SIGNOFF_FLAGS=--release applies the release bars to the whole sign-off runs.
 SIGNOFF_FLAGS ?=
 signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
@@ -294,10 +298,15 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds)
 	$(PYTHON) scripts/flow_gate.py $(LEVELS) || status=1; \
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/final.v) || status=1; \
 	$(PYTHON) scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz || status=1; \
+	$(MAKE) eco-gds THREADS=$(THREADS) || status=1; \
+	signoff run signoff/euphorbia_hiz_$(ECO_NAME).toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(PYTHON) scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz_$(ECO_NAME) || status=1; \
 	exit $${status:-0}
 
 include flow/dft.mk
 include flow/backend.mk
+include flow/eco.mk
 
 clean-level:
 	rm -rf build/$(LEVEL)

@@ -2,6 +2,11 @@
 
 source flow/setup.tcl
 source flow/$level/backend.tcl
+
+# Read another build of the level, such as an ECO's, where one is given
+if {[info exists env(BUILD)]} {
+    set build $env(BUILD)
+}
 set corner $env(CORNER)
 set stage $env(STAGE)
 read_db $build/$stage.odb

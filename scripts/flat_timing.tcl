@@ -1,7 +1,7 @@
 # Flat timing across the levels
 
 set level $env(LEVEL)
-set build build/$level
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build/$level"}]
 set mode $env(MODE)
 set platform $env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
