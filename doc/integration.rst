@@ -88,7 +88,7 @@ ports                                max         min         clock
 ``scan_out``
 every functional port in shift       1,000 ps    0           ``scan_clk``: they hold still while it runs
 ``rst_n``, ``axi_rst_n``             1,428 ps    no hold     asynchronous, bounded to two ``clk`` periods in func
-                                                             (10 ns in shift); each enters a two-flop synchronizer
+                                                             (10 ns in shift); each enters a reset synchronizer
 ===================================  ==========  ==========  ===================================================
 
 The drivers are taken as ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF. The block meets these budgets in every
@@ -100,10 +100,12 @@ Resets
 ------
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI4-Lite) are asynchronous, active low, and may be asserted in any order and
-alone. Each must stay low for at least two rising edges of its domain's clock; assertion and release both pass a
-two-flop synchronizer, so each acts two edges after it changes. Reset of one domain leaves the other running. After
-``rst_n`` rises, ``bin_ready`` rises within eight ``clk`` edges, once the tiles' registered reset has ended; after
-``axi_rst_n`` rises the AXI4-Lite ready outputs rise two ``axi_clk`` edges later. The interface guide (Resets) gives
+alone, for any width. Assertion and release both pass a synchronizer, so a reset acts two edges after the first edge
+that samples it low, lasts at least two edges, and ends three edges after it rises. A pulse that spans no rising edge
+changes nothing. Reset of one domain leaves the other running. After ``rst_n`` rises, ``bin_ready`` rises within nine
+``clk`` edges, once the tiles' registered reset has ended; after ``axi_rst_n`` rises the AXI4-Lite ready outputs rise
+three ``axi_clk`` edges later. A neighbour that shares a reset raises its valid only after the first edge that samples
+the reset high. Release 1.0 needs each reset low across two rising edges and releases one edge earlier. The interface guide (Resets) gives
 what every port shows. A chip that releases both together needs no order between them.
 
 Test

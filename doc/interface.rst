@@ -83,7 +83,7 @@ byte's strobe is set.
 =======  ===================  ======  ==============  ==========================================================
 offset   register             access  reset           fields
 =======  ===================  ======  ==============  ==========================================================
-0x000    ``ID``               RO      0x48495A01      block identifier and version
+0x000    ``ID``               RO      0x48495A02      block identifier and version (0x48495A01 in release 1.0)
 0x004    ``CTRL``             RW      0x00000000      bit 0 ``cull_bypass``: dispatch every primitive with a
                                                       full mask. Bits 31:1 read as zero.
 0x008    ``STATUS``           RO,W1C  0x00000000      bit 0 ``overflow`` (W1C): a bin reached 256 primitives
@@ -120,23 +120,36 @@ Resets
 =======================  =========================================================================================
 event                    what the ports show
 =======================  =========================================================================================
-``rst_n`` low            Two ``clk`` edges after ``rst_n`` falls, ``bin_ready`` and ``disp_valid`` are low and
-                         stay low. Every bin in the block, loaded, in test or in dispatch, is dropped, and the
+``rst_n`` low            From the second ``clk`` edge after the first edge that samples ``rst_n`` low,
+                         ``bin_ready`` and ``disp_valid`` are low and stay low. Every bin in the block, loaded, in test or in dispatch, is dropped, and the
                          dispatch word on the link is withdrawn. The counters and ``STATUS`` read zero. AXI4-Lite
                          keeps working. ``CTRL`` and ``SCRATCH`` keep their values.
-``rst_n`` high again     Two ``clk`` edges after ``rst_n`` rises the core leaves reset. ``bin_ready`` rises after
-                         the tiles' registered reset has ended, at most eight ``clk`` edges after ``rst_n`` rises.
+``rst_n`` high again     Three ``clk`` edges after ``rst_n`` rises the core leaves reset. ``bin_ready`` rises after
+                         the tiles' registered reset has ended, at most nine ``clk`` edges after ``rst_n`` rises.
                          The first accepted word starts bin 0 with parity 0.
-``axi_rst_n`` low        Two ``axi_clk`` edges after ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``,
+``axi_rst_n`` low        From the second ``axi_clk`` edge after the first edge that samples it low, ``s_axi_awready``, ``s_axi_wready``,
                          ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low and stay low, and a
                          transfer in progress is dropped. ``CTRL`` and ``SCRATCH`` return to their reset values.
                          The core goes on, with ``cull_bypass`` at 0 from then on.
-``axi_rst_n`` high       Two ``axi_clk`` edges after ``axi_rst_n`` rises the ready outputs rise, and a request on
+``axi_rst_n`` high       Three ``axi_clk`` edges after ``axi_rst_n`` rises the ready outputs rise, and a request on
 again                    the next edge is taken.
+a pulse across one edge  A reset input sampled low at one rising edge only resets its domain for exactly two edges,
+                         the second and third after that edge, with everything the rows above give. In the core the
+                         tiles' registered reset follows it, so the tiles and the broadcast leave reset together.
+a pulse across no edge   A reset input that falls and rises between two rising edges of its clock is not seen and
+                         changes nothing.
 =======================  =========================================================================================
 
-A reset input must stay low for at least two rising edges of its domain's clock. A shorter pulse may be seen by the
-synchronizer at one edge only, which resets the core and the tiles' registered reset in different cycles.
+A reset pulse of any width is legal. The domain is in reset from the second edge after the first edge that samples
+the input low through the third edge after the last, so for at least two edges. A transfer taken in the first edge
+after a short pulse, before the reset acts, is dropped with the rest of the domain's state. A neighbour that shares
+the reset must raise a valid no earlier than after the first rising edge that samples the input high, as AXI4
+requires of ``ARESETn``, and then loses nothing.
+
+Release 1.0 has no third synchronizer stage. There the reset ends two edges after the input rises, the request after
+an AXI4-Lite reset is taken one edge earlier, ``ID`` reads 0x48495A01, and a reset input must stay low across at
+least two rising edges of its clock: a pulse seen at one edge only resets the core for a single cycle and the tiles'
+registered reset a cycle later, and the tiles then return one credit too many.
 
 No port accepts or offers a transfer while the logic behind it is in reset. The reset outputs change only on a clock
 edge of their own domain.

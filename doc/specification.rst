@@ -346,8 +346,10 @@ Resets
 ~~~~~~
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite registers. Both are asynchronous active-low inputs. Each enters
-a two-flop ``reset_sync`` in its own domain, and both assertion and release pass through the synchronizer, so the reset
-acts two clock edges after the input falls and ends two edges after it rises. The synchronizer's output resets the
+a ``reset_sync`` in its own domain, where two flops pass assertion and release and a third flop after the second holds
+the output asserted for one more edge. The domain is in reset from the second clock edge after the first edge that
+samples the input low through the third edge after the last such edge. A pulse seen at one edge only therefore resets
+the domain for exactly two edges, and a pulse that spans no rising edge is not seen. The synchronizer's output resets the
 domain's logic synchronously and forces the domain's ready and valid outputs low through registers, so a port output
 changes only after a clock edge and no port accepts or offers a transfer while the logic behind it is in reset. An
 asynchronous assertion was rejected because it would change ``bin_ready`` and ``disp_valid`` at any time in the
@@ -358,6 +360,11 @@ A reset of one domain alone leaves the other running. What each reset does at th
 guide.
 
 In test mode both synchronizers are bypassed, so the tester controls reset directly.
+
+The third stage and the ``ID`` value 0x48495A02 came with release 1.1, as a functional ECO on the routed top of
+release 1.0 (runs/014). In release 1.0 the synchronizer has two flops, the reset ends two edges after the input rises,
+and an input must stay low across two rising edges: a pulse seen at one edge only resets the core for one cycle and
+the tiles' registered reset a cycle later, and the tiles return one credit too many.
 
 Test modes
 ~~~~~~~~~~
