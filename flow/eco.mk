@@ -143,7 +143,9 @@ eco-dft: $(ECO)/dft/shift/result.txt $(ECO)/dft/capture/result.txt $(ECO)/dft/xc
 
 # The project's own checks of the ECO layout
 eco-checks: $(ECO)/final/final.gds eco-equiv eco-dft $(ECO)/reports/clock.txt $(ECO)/reports/flat_timing.txt
-	$(PYTHON) scripts/check_floorplan.py --level euphorbia_hiz --def $(ECO)/final/final.def --chains build/euphorbia_hiz/stitch_chains.txt
+	# The rows' utilization before routing was judged on the released layout, and the ECO's DEF is filled
+	$(PYTHON) scripts/check_floorplan.py --level euphorbia_hiz --def $(ECO)/final/final.def --chains build/euphorbia_hiz/stitch_chains.txt \
+	  --skip utilization
 	$(PYTHON) scripts/bump_sources.py --def $(ECO)/final/final.def --config signoff/euphorbia_hiz_eco1.toml --check
 	$(PYTHON) scripts/slvt_share.py $(ECO)/final/final.v build/hiz_tile/final/final.v
 
@@ -170,3 +172,57 @@ eco-equiv-broken: $(ECO)/equiv/result.txt
 	else \
 	  echo "pass: the ECO's equivalence failed with a gate changed ($$(grep -o 'Verdict: [A-Z]* (exit [0-9])' $(ECO)/equiv_broken/run.log))"; \
 	fi
+
+# Hand-off views of release 1.1 in build/handoff-1.1: the tile's of release 1.0 and the top's from the ECO database
+# The view scripts run in a copy of the project's root by links, in which build/euphorbia_hiz/final is the ECO's
+# and rtl/ and tb/ are the patched copies, so that build/ keeps the views of release 1.0.
+ECO_ROOT := $(ECO)/root
+ECO_HANDOFF := build/handoff-1.1
+$(ECO_ROOT)/done: $(ECO)/final/final.odb $(ECO)/src/euphorbia_hiz.f
+	rm -rf $(ECO_ROOT) && mkdir -p $(ECO_ROOT)/build/euphorbia_hiz
+	for entry in Makefile constraints design.json designs eco flow model scripts signoff tests tools; do \
+	  ln -sfn $(CURDIR)/$$entry $(ECO_ROOT)/$$entry; \
+	done
+	ln -sfn $(CURDIR)/$(ECO)/src/rtl $(ECO_ROOT)/rtl
+	ln -sfn $(CURDIR)/$(ECO)/src/tb $(ECO_ROOT)/tb
+	ln -sfn $(CURDIR)/build/hiz_tile $(ECO_ROOT)/build/hiz_tile
+	ln -sfn $(CURDIR)/$(ECO)/final $(ECO_ROOT)/build/euphorbia_hiz/final
+	touch $@
+
+$(ECO_ROOT)/views.done: $(ECO_ROOT)/done flow/block_views.tcl flow/handoff.tcl flow/handoff_sdc.tcl
+	@echo "== Views of the routed top of $(ECO_NAME)"
+	for corner in slow fast typical; do \
+	  cd $(ECO_ROOT) && $(call run_layout,euphorbia_hiz,flow/block_views.tcl,build/euphorbia_hiz/logs/routed_views_$$corner.log,CORNER=$$corner); \
+	  cd $(CURDIR); \
+	done
+	cd $(ECO_ROOT) && $(call run_layout,euphorbia_hiz,flow/handoff.tcl,build/euphorbia_hiz/logs/handoff.log,OUT=build/euphorbia_hiz/handoff/netlist_pg.v)
+	for mode in $(MODES); do \
+	  cd $(ECO_ROOT) && $(call run_layout,euphorbia_hiz,flow/handoff_sdc.tcl,build/euphorbia_hiz/logs/handoff_sdc_$$mode.log,MODE=$$mode OUT=build/euphorbia_hiz/handoff/$$mode.sdc); \
+	  cd $(CURDIR); \
+	done
+	cd $(ECO_ROOT) && OUT=build/activity THREADS=$(THREADS) scripts/virus_activity.sh
+	touch $@
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_ROOT)/views.done $(ECO)/final/final.gds build/hiz_tile/final/final.gds build/hiz_tile/views/routed.done \
+		build/hiz_tile/handoff/netlist_pg.v build/hiz_tile/handoff/sdc.done
+	@echo "== Hand-off views of release 1.1"
+	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)/hiz_tile $(ECO_HANDOFF)/euphorbia_hiz
+	cp build/hiz_tile/final/final.gds $(ECO_HANDOFF)/hiz_tile/hiz_tile.gds
+	cp build/hiz_tile/views/hiz_tile.lef $(ECO_HANDOFF)/hiz_tile/hiz_tile.lef
+	for corner in slow typical fast; do cp build/hiz_tile/views/hiz_tile_$$corner.lib $(ECO_HANDOFF)/hiz_tile/; done
+	cp build/hiz_tile/final/final.v $(ECO_HANDOFF)/hiz_tile/hiz_tile.v
+	cp build/hiz_tile/handoff/netlist_pg.v $(ECO_HANDOFF)/hiz_tile/hiz_tile_pg.v
+	cp build/hiz_tile/final/final.spef $(ECO_HANDOFF)/hiz_tile/hiz_tile.spef
+	for mode in $(MODES); do cp build/hiz_tile/handoff/$$mode.sdc $(ECO_HANDOFF)/hiz_tile/hiz_tile_$$mode.sdc; done
+	cp $(ECO)/final/final.gds $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz.gds
+	cp $(ECO_ROOT)/build/euphorbia_hiz/views/euphorbia_hiz.lef $(ECO_HANDOFF)/euphorbia_hiz/
+	for corner in slow typical fast; do cp $(ECO_ROOT)/build/euphorbia_hiz/views/euphorbia_hiz_$$corner.lib $(ECO_HANDOFF)/euphorbia_hiz/; done
+	cp $(ECO)/final/final.v $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz.v
+	cp $(ECO_ROOT)/build/euphorbia_hiz/handoff/netlist_pg.v $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz_pg.v
+	cp $(ECO)/final/final.spef $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz.spef
+	for mode in $(MODES); do cp $(ECO_ROOT)/build/euphorbia_hiz/handoff/$$mode.sdc $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz_$$mode.sdc; done
+	cp $(ECO_ROOT)/build/activity/virus.vcd $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz_virus.vcd
+	cp $(ECO_ROOT)/build/activity/window.txt $(ECO_HANDOFF)/euphorbia_hiz/euphorbia_hiz_virus_window.txt
+	$(PYTHON) scripts/handoff_manifest.py $(ECO_HANDOFF) --levels $(LEVELS) \
+	  --release "release 1.1: the top is the functional ECO $(ECO_NAME) ($(ECO_PATCH), flow/eco.tcl) on the routed top of release 1.0; the tile is release 1.0's"

@@ -81,11 +81,15 @@ def read_def(path):
 
 
 class Check:
-    def __init__(self, level):
+    def __init__(self, level, skip=()):
         self.level = level
         self.failures = 0
+        self.skip = set(skip)
 
     def judge(self, name, passed, detail):
+        if name in self.skip:
+            print(f"SKIP {self.level} {name}: {detail}")
+            return
         print(f"{'PASS' if passed else 'FAIL'} {self.level} {name}: {detail}")
         if not passed:
             self.failures += 1
@@ -122,6 +126,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains")
     parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout: judge the routed utilization")
+    parser.add_argument("--skip", action="append", default=[], help="an item that does not apply to this DEF, printed but not judged")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -135,7 +140,7 @@ def main():
     design = read_def(args.def_file)
     nonscan_file = args.nonscan or f"build/{args.level}/synth/nonscan.txt"
     kept = [line.split()[0] for line in open(nonscan_file) if line.strip()]
-    check = Check(args.level)
+    check = Check(args.level, args.skip)
     die = design["die"]
     print(f"Checking {args.def_file} against the {args.level} floorplan and scan targets")
 

@@ -45,13 +45,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--release", help="release and what it changed, for the header")
     args = parser.parse_args()
 
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip() or "unknown"
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout.strip()
     lines = [f"# Hand-off views of euphorbia-hiz, written by scripts/handoff_manifest.py ('make handoff')",
-             f"# commit {commit}{' with uncommitted changes' if dirty else ''}",
-             "# level  file  bytes  sha256  made by"]
+             f"# commit {commit}{' with uncommitted changes' if dirty else ''}"]
+    if args.release:
+        lines.append(f"# {args.release}")
+    lines.append("# level  file  bytes  sha256  made by")
+    header = len(lines)
     missing = []
     for level in args.levels:
         expected = dict(EXPECTED, **(TOP_ONLY if level == "euphorbia_hiz" else {}))
@@ -66,7 +70,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     for path in missing:
         print(f"FAIL missing or empty: {path}")
-    print(f"{'FAIL' if missing else 'pass'}: {len(lines) - 3} files listed in {args.folder}/MANIFEST.txt, {len(missing)} missing")
+    print(f"{'FAIL' if missing else 'pass'}: {len(lines) - header} files listed in {args.folder}/MANIFEST.txt, {len(missing)} missing")
     return 1 if missing else 0
 
 

@@ -17,7 +17,7 @@ echo "building the bench with signal tracing in $out/obj"
 verilator --binary --timing --trace -Wno-fatal --top-module tb -j "$threads" -O3 \
     --Mdir "$out/obj" -o tb_activity -f rtl/euphorbia_hiz_sim.f -f tb/euphorbia_hiz_tb.f tb/activity_dump.sv \
     -v "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-    -v "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; exit 1; }
+    -v "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; exit 1; }
 
 echo "running the virus test for its power window"
 "$out/obj/tb_activity" +test=virus "+period_ns=$period_ns" > "$out/virus.log" 2>&1
