@@ -127,7 +127,8 @@ flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.
 	  grep -q "loaded drivers have no parasitics" build/bad/flat_timing_one_copy.log && echo "pass: flat timing stopped on the unannotated copies"; \
 	fi
 
-# Hand-off views of both levels in build/handoff/LEVEL, with a manifest, and the virus activity of the block
+# Hand-off views of both levels in build/handoff/LEVEL, with a manifest, and the virus activity of the block; then
+# those of release 1.1 in build/handoff-1.1, whose top is the ECO's
 HANDOFF := build/handoff
 MODES := func shift capture
 build/%/handoff/netlist_pg.v: build/%/final/final.odb flow/handoff.tcl
@@ -167,6 +168,7 @@ handoff: $(foreach level,$(LEVELS),build/$(level)/final/final.gds build/$(level)
 	cp build/activity/virus.vcd $(HANDOFF)/euphorbia_hiz/euphorbia_hiz_virus.vcd
 	cp build/activity/window.txt $(HANDOFF)/euphorbia_hiz/euphorbia_hiz_virus_window.txt
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --levels $(LEVELS)
+	$(MAKE) eco-handoff
 
 # Stage targets for LEVEL
 .PHONY: cts groute route finish gds picture routed-views clock-report flat-timing backend

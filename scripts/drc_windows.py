@@ -181,11 +181,18 @@ def main():
                  f"south (row: y in um: columns from the west, column c spanning x = {xs[0]:.3f} + c * {xs[1] - xs[0]:.3f} um)")
     if args.def_file:
         macros = read_macros(args.def_file, args.lef)
-        for master in sorted({box[0] for box in macros}):
-            over = [place for place in never if any(
-                box[0] == master and box[1] <= xs[place[0]] + 1e-6 and xs[place[0] + 1] <= box[3] + 1e-6
-                and box[2] <= ys[place[1]] + 1e-6 and ys[place[1] + 1] <= box[4] + 1e-6 for box in macros)]
+        masters = sorted({box[0] for box in macros})
+        inside = {master: [place for place in np.ndindex(columns, rows) if any(
+            box[0] == master and box[1] <= xs[place[0]] + 1e-6 and xs[place[0] + 1] <= box[3] + 1e-6
+            and box[2] <= ys[place[1]] + 1e-6 and ys[place[1] + 1] <= box[4] + 1e-6 for box in macros)]
+            for master in masters}
+        for master in masters:
+            over = [place for place in inside[master] if place not in checked]
             lines.append(f"  of these, wholly over a {master}: {len(over)}")
+        lines.append("windows wholly over each kind of macro, and how many of them were drawn:")
+        for master in masters:
+            drawn = [place for place in inside[master] if place in checked]
+            lines.append(f"  {master}: {len(inside[master])} windows, {len(drawn)} drawn")
     for row in sorted({place[1] for place in never}):
         spans, start = [], None
         members = [column for column, line in never if line == row]
