@@ -240,6 +240,8 @@ What is open
   counted from the mean of every register of both levels (the tiles' registers arrive about 30 ps after the top's at
   SS); the top alone, with the tile's abstract, reads +23.8 ps.
 - The sign-off DRC deck checks a drawn share of the windows. Over the default draw and further draws with
-  other seeds (runs/012), 120 of the tile's 121 windows were checked (13 draws) and 866 of the top's 1,551 (6
-  draws). Of the 685 top windows never drawn, 376 lie wholly over a tile copy, whose layout is the tile's
-  stream-out; runs/012 lists every window never drawn.
+  other seeds (runs/012 and runs/013), 120 of the tile's 121 windows were checked (13 draws) and 1,177 of the top's
+  1,551 (12 draws), on release 1.0's layouts. Of the 374 top windows never drawn, 224 lie wholly over a tile copy;
+  such a window holds the top's M8 and M9 straps and the vias down to the tile's M7 supply pins besides the tile's
+  own stream-out, and 424 of the 648 windows over tile copies were drawn. runs/012 and runs/013 list every window
+  never drawn.

@@ -121,9 +121,11 @@ these runs.
 - Tile, runs/012-drc-windows-tile.txt: 13 draws checked 120 of the 121 windows (99.2%). The one window never drawn
   is row 0, column 9 (x 82.44 to 91.60 um, y 0 to 9.18 um), on the die's lower edge.
 - Top, runs/012-drc-windows-top.txt: 6 draws checked 866 of the 1,551 windows (55.8%); the last draw added 72. Of
-  the 685 never drawn, 376 lie wholly over a ``hiz_tile`` copy, whose layout is the tile's stream-out, unchanged,
-  drawn above; 16 lie wholly over a ``fakeram_256x128`` and none over a mask SRAM; the other 293 hold top logic,
-  channels or macro edges. The file lists every one by row and column.
+  the 685 never drawn, 376 lie wholly over a ``hiz_tile`` copy; 16 lie wholly over a ``fakeram_256x128`` and none
+  over a mask SRAM; the other 293 hold top logic, channels or macro edges. The file lists every one by row and column.
+  A window over a tile copy holds the tile's stream-out, which the tile's draws check, and also the top's M8 and M9
+  straps and the vias down to the tile's M7 supply pins, which they do not; the first version of this record left
+  that out. Run record 013 gives the draws that followed.
 
 IR maps of the first and the final grids
 ----------------------------------------
