@@ -170,7 +170,7 @@ eco-equiv-broken: $(ECO)/equiv/result.txt
 	@if (cd $(ECO)/equiv_broken && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml > run.log 2>&1); then \
 	  echo "FAIL: the ECO's equivalence passed with a gate changed"; exit 1; \
 	else \
-	  echo "pass: the ECO's equivalence failed with a gate changed ($$(grep -o 'Verdict: [A-Z]* (exit [0-9])' $(ECO)/equiv_broken/run.log))"; \
+	  echo "pass: the ECO's equivalence failed with a gate changed ($$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO)/equiv_broken/run.log))"; \
 	fi
 
 # Hand-off views of release 1.1 in build/handoff-1.1: the tile's of release 1.0 and the top's from the ECO database
