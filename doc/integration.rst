@@ -161,7 +161,9 @@ stand; the worst place of the block is the supply pin of the west mask SRAM.
 Hand-off files
 --------------
 
-``make handoff`` builds, from a clean checkout, into build/handoff/LEVEL/ for ``hiz_tile`` and ``euphorbia_hiz``:
+``make handoff`` builds, from a clean checkout, into build/handoff/LEVEL/ for ``hiz_tile`` and ``euphorbia_hiz``, the
+views of release 1.0, and then the same files of release 1.1 into build/handoff-1.1/LEVEL/, where the top's come from
+the ECO database and the tile's are release 1.0's:
 
 ========================  =========  ======================================================================
 file                      corner     use

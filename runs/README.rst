@@ -34,4 +34,9 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 012    hiz_tile        sign-off      +10.2      0          +8.0        1         0          6,727        012-release.rst
 012    euphorbia_hiz   sign-off      +23.8      0          +8.3        13        0          3,968        012-release.rst
 012    both            first grids   --         --         --          --        --         --           012-release.rst
+013    both            records       --         --         --          --        --         --           013-worst-paths.rst
+013    euphorbia_hiz   DRC draws     --         --         --          --        0          --           013-drc-windows.rst
+014    euphorbia_hiz   ECO routed    +21.6      0          +8.9        --        0          --           014-eco1.rst
+014    hiz_tile        sign-off      +10.2      0          +8.0        1         0          6,727        014-eco1.rst
+014    euphorbia_hiz   ECO sign-off  +25.0      0          +8.1        --        0          3,968        014-eco1.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================
