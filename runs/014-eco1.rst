@@ -183,8 +183,8 @@ third stage of the AXI4-Lite synchronizer is the latest port register of ``axi_c
 ``record`` needs a row of the configuration in ``runs/signoff.csv``, which only a run with ``--record`` writes, and
 sign-off refuses ``--record`` beside ``--release``. A run with ``--record`` (``--only
 bench,size,placement,routing,power,slack,exceptions,constrained -j 12``) and a second whole run with ``--release -j
-10`` were then started side by side, so that the second would find the row at its end. Neither could end within the
-session: the second release run was stopped after 42 minutes, when bench, gatesim, frozen, rtl, mutants, lvs and
+10`` were then started side by side, so that the second would find the row at its end. Neither could end in the time
+available: the second release run was stopped after 42 minutes, when bench, gatesim, frozen, rtl, mutants, lvs and
 crossings had passed, and the record run was stopped in its timing sessions after PASS of size and bench. Release 1.1
 still needs one run with ``--record``, its rows committed, and one whole run with ``--release``. The stopped run
 emptied build/signoff/euphorbia_hiz_eco1; the first run's report.json was kept outside the repository, and the

@@ -22,7 +22,7 @@ limits and freezes the 1.0 database but for the ECO's cells. After the tile's wh
 `SIGNOFF PASS hiz_tile: 28 passed`, the ECO's whole run with `--release` passed 31 checks and failed `record` alone,
 because `runs/signoff.csv` had no row for the new configuration (`SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed;
 failed: record`). A run with `--record` to write that row, and a second whole run beside it, were started but could
-not end within the session and were stopped. The project's own checks of the ECO layout passed.
+not end in the time available and were stopped. The project's own checks of the ECO layout passed.
 
 **Release 1.0 is commit b50b73b, signed off at both levels with the release bars (runs/012):** from a clean clone of
 that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, and the whole sign-off runs ended `SIGNOFF
@@ -198,7 +198,7 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 | release | commit | release run | verdicts |
 |---|---|---|---|
 | 1.0 | b50b73b | runs/012: `make signoff THREADS=8 CI_JOBS=4 SIGNOFF_FLAGS=--release` from a clean clone | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz: 30 passed`, own checks passed |
-| 1.1 (not signed off) | LANDING | runs/014: the tile's whole run and the ECO configuration's whole run with `--release`, and `make eco-checks`, in the working tree | `SIGNOFF PASS hiz_tile: 28 passed`; `SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed; failed: record` (no recorded row yet); own checks passed |
+| 1.1 (not signed off) | 25e09a6 | runs/014: the tile's whole run and the ECO configuration's whole run with `--release`, and `make eco-checks`, in the working tree | `SIGNOFF PASS hiz_tile: 28 passed`; `SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed; failed: record` (no recorded row yet); own checks passed |
 
 Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
 (doc/integration.rst). Commits after it and before release 1.1 change records, documents, and the scripts and make targets that
