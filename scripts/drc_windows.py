@@ -8,9 +8,10 @@ box every shape of the cut touches; a cut whose shapes don't single out one wind
 for each run, its seed, its drc verdict and how many windows it drew, then the windows checked over all runs as a
 share of the die, and lists every window that no run drew, by column and row from the south-west corner and by box
 in um. With --def and --lef, it also says how many of those windows lie wholly over each kind of macro of the DEF
-(a hardened block is checked inside by its own runs). It fails when a run's report lacks a passed drc check, when
-the number of cuts differs from the number that the report states, when a cut can't be read or placed, or when a
-macro of the DEF has no size in the LEF files.
+(a hardened block is checked inside by its own runs). With --at X,Y (in um, repeatable), it says for each point which
+of the runs drew the window that holds it, for example the cells of an ECO. It fails when a run's report lacks a passed drc check, when
+the number of cuts differs from the number that the report states, when a cut can't be read or placed, when a
+macro of the DEF has no size in the LEF files, or when a point of --at lies outside the die.
 
 Needs the klayout Python module.
 """
@@ -124,6 +125,8 @@ def main():
     parser.add_argument("runs", type=Path, nargs="+", help="sign-off output folders of one level, each with drc/")
     parser.add_argument("--def", dest="def_file", type=Path, help="the level's DEF, to find the never drawn windows over macros")
     parser.add_argument("--lef", type=Path, nargs="+", default=[], help="LEF files that size the macros to look for")
+    parser.add_argument("--at", action="append", default=[], metavar="X,Y",
+                        help="a point in um: say which runs drew its window (repeatable)")
     parser.add_argument("--out", type=Path, help="also write the lines to this file")
     args = parser.parse_args()
 
@@ -132,7 +135,14 @@ def main():
     except ImportError:
         fail("the klayout Python module is missing")
 
+    points = []
+    for text in args.at:
+        found = re.fullmatch(r"\s*(-?[\d.]+)\s*,\s*(-?[\d.]+)\s*", text)
+        if not found:
+            fail(f"--at {text}: not X,Y in um")
+        points.append((float(found[1]), float(found[2])))
     lines, checked, die, top_name = [], set(), None, None
+    drawn_by = []
     for run in args.runs:
         status, drawn, total, seed = read_run(run)
         if status != "pass":
@@ -171,6 +181,7 @@ def main():
             fail(f"{run}: {len(cuts)} cuts lie in only {len(found)} windows")
         new = len(found - checked)
         checked |= found
+        drawn_by.append((run, seed, found))
         lines.append(f"{run}: seed {seed}, drc pass, {len(found)} of {total} windows, "
                      f"{new} not drawn before")
     total = columns * rows
@@ -203,6 +214,14 @@ def main():
                 spans.append(f"{start}" if start == column else f"{start}-{column}")
                 start = None
         lines.append(f"  row {row:2d}: y {ys[row]:7.3f} to {ys[row + 1]:7.3f}: {', '.join(spans)}")
+    for x, y in points:
+        if not (die[0] <= x <= die[2] and die[1] <= y <= die[3]):
+            fail(f"--at {x},{y} lies outside the die {die}")
+        place = (min(int(np.searchsorted(xs, x, side="right")) - 1, columns - 1),
+                 min(int(np.searchsorted(ys, y, side="right")) - 1, rows - 1))
+        runs = [f"{run} (seed {seed})" for run, seed, found in drawn_by if place in found]
+        lines.append(f"point {x:.3f},{y:.3f} um: window column {place[0]}, row {place[1]}: "
+                     + (f"drawn by {', '.join(runs)}" if runs else "drawn by no run"))
     text = f"Written by scripts/drc_windows.py from {len(args.runs)} sign-off runs\n" + "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
