@@ -9,9 +9,12 @@ for each run, its seed, its drc verdict and how many windows it drew, then the w
 share of the die, and lists every window that no run drew, by column and row from the south-west corner and by box
 in um. With --def and --lef, it also says how many of those windows lie wholly over each kind of macro of the DEF
 (a hardened block is checked inside by its own runs). With --at X,Y (in um, repeatable), it says for each point which
-of the runs drew the window that holds it, for example the cells of an ECO. It fails when a run's report lacks a passed drc check, when
+of the runs drew the window that holds it. With --changed OLD.def NEW.def, it lists the windows that an ECO touches
+(the box of each cell that NEW adds, and the bounding box of the wiring of each net whose routing differs) and how
+many of them the runs drew. It fails when a run's report lacks a passed drc check, when
 the number of cuts differs from the number that the report states, when a cut can't be read or placed, when a
-macro of the DEF has no size in the LEF files, or when a point of --at lies outside the die.
+macro of the DEF has no size in the LEF files, when a point of --at lies outside the die, or when
+a DEF of --changed has no NETS section.
 
 Needs the klayout Python module.
 """
@@ -120,6 +123,40 @@ def read_macros(def_file, lefs):
     return boxes
 
 
+def changed_boxes(old_file, new_file):
+    """Give [(name, left, bottom, right, top)] in um: each cell that NEW adds (as its placement point) and the
+    bounding box of the wiring of each net that NEW routes differently or adds."""
+    def read(path):
+        if not path.is_file():
+            fail(f"{path} is missing")
+        text = path.read_text()
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        start, end = text.find("\nNETS "), text.find("\nEND NETS")
+        if not units or start < 0 or end < start:
+            fail(f"{path} has no units or no NETS section")
+        nets = {}
+        for chunk in text[start:end].split("\n    - ")[1:]:
+            nets[chunk.split()[0]] = chunk.strip()
+        cells = dict((name, (int(x), int(y))) for name, x, y in re.findall(
+            r"\n    - (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[:text.find("\nEND COMPONENTS")]))
+        return int(units[1]), nets, cells
+    scale, old_nets, old_cells = read(old_file)
+    _, new_nets, new_cells = read(new_file)
+    boxes = []
+    for name, (x, y) in new_cells.items():
+        if name not in old_cells:
+            boxes.append((name, x / scale, y / scale, x / scale, y / scale))
+    for name, text in new_nets.items():
+        if old_nets.get(name) != text:
+            # A RECT's numbers are offsets from the last point, not places
+            wiring = re.sub(r"RECT \([^)]*\)", "", text)
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", wiring)]
+            if points:
+                xs, ys = [p[0] / scale for p in points], [p[1] / scale for p in points]
+                boxes.append((name, min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("runs", type=Path, nargs="+", help="sign-off output folders of one level, each with drc/")
@@ -127,6 +164,8 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", default=[], help="LEF files that size the macros to look for")
     parser.add_argument("--at", action="append", default=[], metavar="X,Y",
                         help="a point in um: say which runs drew its window (repeatable)")
+    parser.add_argument("--changed", type=Path, nargs=2, metavar=("OLD", "NEW"),
+                        help="two DEFs of an ECO: say which of the windows that it touches were drawn")
     parser.add_argument("--out", type=Path, help="also write the lines to this file")
     args = parser.parse_args()
 
@@ -222,6 +261,19 @@ def main():
         runs = [f"{run} (seed {seed})" for run, seed, found in drawn_by if place in found]
         lines.append(f"point {x:.3f},{y:.3f} um: window column {place[0]}, row {place[1]}: "
                      + (f"drawn by {', '.join(runs)}" if runs else "drawn by no run"))
+    if args.changed:
+        boxes = changed_boxes(*args.changed)
+        touched = set()
+        for name, left, bottom, right, top in boxes:
+            first = (max(int(np.searchsorted(xs, left, side="right")) - 1, 0), max(int(np.searchsorted(ys, bottom, side="right")) - 1, 0))
+            last = (min(int(np.searchsorted(xs, right, side="right")) - 1, columns - 1), min(int(np.searchsorted(ys, top, side="right")) - 1, rows - 1))
+            touched |= {(c, r) for c in range(first[0], last[0] + 1) for r in range(first[1], last[1] + 1)}
+        drawn = sorted(touched & checked, key=lambda place: (place[1], place[0]))
+        lines.append(f"changes of {args.changed[1]} against {args.changed[0]}: {len(boxes)} added cells and changed nets "
+                     f"touch {len(touched)} windows, {len(drawn)} of them drawn")
+        for place in sorted(touched, key=lambda place: (place[1], place[0])):
+            runs = [f"seed {seed}" for run, seed, found in drawn_by if place in found]
+            lines.append(f"  column {place[0]}, row {place[1]}: " + (f"drawn by {', '.join(runs)}" if runs else "not drawn"))
     text = f"Written by scripts/drc_windows.py from {len(args.runs)} sign-off runs\n" + "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
