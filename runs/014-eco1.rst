@@ -181,14 +181,35 @@ third stage of the AXI4-Lite synchronizer is the latest port register of ``axi_c
 71.4 ps allowed). ``levels`` found the tile's run above. ``frozen`` allowed exactly the 11 listed changes.
 
 ``record`` needs a row of the configuration in ``runs/signoff.csv``, which only a run with ``--record`` writes, and
-sign-off refuses ``--record`` beside ``--release``. A run with ``--record`` (``--only
-bench,size,placement,routing,power,slack,exceptions,constrained -j 12``) and a second whole run with ``--release -j
-10`` were then started side by side, so that the second would find the row at its end. Neither could end in the time
-available: the second release run was stopped after 42 minutes, when bench, gatesim, frozen, rtl, mutants, lvs and
-crossings had passed, and the record run was stopped in its timing sessions after PASS of size and bench. Release 1.1
-still needs one run with ``--record``, its rows committed, and one whole run with ``--release``. The stopped run
-emptied build/signoff/euphorbia_hiz_eco1; the first run's report.json was kept outside the repository, and the
-figures above are from it.
+sign-off refuses ``--record`` beside ``--release``. A first run with ``--record`` and a second whole run beside it
+were stopped for time. The record run was then made alone on the same ECO database::
+
+    signoff run signoff/euphorbia_hiz_eco1.toml --record --only bench,size,placement,routing,power,slack,exceptions,constrained -j 14 --out build/eco1/record
+
+It ended ``SIGNOFF PARTIAL`` with its eight checks passed, in 122 minutes, and wrote 24 rows, committed in 5dd5f15:
+setup 0.024993 ns, hold 0.008064 ns, power 138.291 mW, 15,858 cells at synthesis, 450,594 um of wire and 3,968.36 um2
+of cell area. The figures of the first release run above are from its report.json, kept outside the repository.
+
+A whole run with ``--release -j 8`` at commit 5dd5f15 then passed lock, size, structure, design, bench, coverage,
+equiv, frozen, rtl, gatesim, crossings, placement, grid, mutants, lvs, drc, macros, parasitics, electrical, slack,
+corners and power in its first 118 minutes, before the machine it ran on was shut down; the shutdown also cleared the
+build folder, so that run has no report.
+
+Every level was then built again from committed files at commit 5dd5f15 into an empty build folder, with the thread
+counts of the first builds (``make THREADS=8 build/hiz_tile/final/final.gds build/euphorbia_hiz/final/final.gds``,
+6.4 minutes, then ``make THREADS=4 eco-gds``, 2.7 minutes), and both whole runs were started side by side::
+
+    signoff run signoff/hiz_tile.toml --release -j 4
+    signoff run signoff/euphorbia_hiz_eco1.toml --release -j 10
+
+The tile's ended ``SIGNOFF PASS hiz_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+faults`` in 69 minutes, with ``record`` passed (26 items); every figure that runs/signoff.csv holds for the tile
+equals that of the report to the digits the record keeps, so the rebuilt tile signs off as before. The ECO's run passed lock, size, structure,
+design, equiv, bench, placement, gatesim, coverage, frozen (against the rebuilt release 1.0
+DEF), rtl, mutants, lvs, drc, grid, power and crossings in its first 86 minutes, and was stopped after 104
+minutes, before slack, corners, ir, clocks, sdc, constrained, exceptions, faults, levels, goals and record had ended,
+because the time available had run out. Release 1.1 still needs that run to end: one whole run of the ECO configuration
+with ``--release``, after the tile's, on the databases that ``make`` builds at this commit.
 
 IR drop over both levels at 1.25 times virus power (``scripts/ir_sum.py build/signoff/hiz_tile
 build/signoff/euphorbia_hiz_eco1``): 0.997% VDD and 0.999% VSS, top worst 1.756% and 1.709%, ``IR SUM PASS``, as
@@ -198,6 +219,26 @@ release 1.0.
 tile's run, the ECO's build, its whole run and ``make eco-checks`` were run one by one in the working tree, and release
 1.0's top was not signed off again. The CI script ran on a clean clone of commit d609889 with an empty home folder and
 passed in 39 minutes, beside these runs.
+
+DRC draws of release 1.1's top
+------------------------------
+
+Each sign-off run checks a drawn share of the DRC windows. Four further draws were run on the ECO database of this
+record, one per seed::
+
+    signoff run signoff/euphorbia_hiz_eco1.toml --only drc --seed N -j 2 --out build/drc-draws/euphorbia_hiz_eco1-seedN
+
+for N = 1, 7, 10 and 11, chosen because in release 1.0's draws these seeds and the default draw drew every window
+that the ECO touches and any of those draws drew. Each passed ``drc`` in 162 to 166 minutes beside other runs.
+``scripts/drc_windows.py`` over the four (with ``--changed build/euphorbia_hiz/final/final.def
+build/eco1/final/final.def``) counted 709 of the 1,551 windows (45.7%) drawn, and each seed drew the same windows as
+on release 1.0. The ECO's 11 added cells and the 39 nets whose routing differs touch 28 windows; 26 were drawn and
+passed. Not drawn: column 8 row 17, which none of release 1.0's twelve draws drew either, and column 20 row 18, which
+release 1.0's default draw drew. The default draw of the stopped release run above was not counted, since that
+run wrote no report.
+
+The four draws' folders and the script's output were lost when the build folder was cleared by the shutdown above,
+so the output is not committed; the figures are those the script printed then.
 
 What went wrong or stays open
 -----------------------------

@@ -18,11 +18,12 @@ differs from this one by eleven cells in two places.
 **Release 1.1 (runs/014) is built but not yet signed off:** the top of release 1.0 with a functional ECO, made on
 its routed database, after which a reset pulse of any width resets its domain whole and `ID` reads 0x48495A02. The
 tile is release 1.0's. The ECO's own sign-off configuration (`signoff/euphorbia_hiz_eco1.toml`) holds the top's locked
-limits and freezes the 1.0 database but for the ECO's cells. After the tile's whole run with `--release` ended
-`SIGNOFF PASS hiz_tile: 28 passed`, the ECO's whole run with `--release` passed 31 checks and failed `record` alone,
-because `runs/signoff.csv` had no row for the new configuration (`SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed;
-failed: record`). A run with `--record` to write that row, and a second whole run beside it, were started but could
-not end in the time available and were stopped. The project's own checks of the ECO layout passed.
+limits and freezes the 1.0 database but for the ECO's cells. Its first whole run with `--release` passed 31 checks and
+failed `record` alone, for want of a recorded row; a run with `--record` then wrote the configuration's 24 rows
+(commit 5dd5f15). At that commit, with both levels and the ECO rebuilt from committed files, the tile's whole run
+with `--release` ended `SIGNOFF PASS hiz_tile: 28 passed`, and the ECO's second whole run with `--release` passed
+17 checks (frozen, equiv, bench, mutants, lvs, drc and power among them) before it was stopped for time with
+slack, ir, clocks and the checks after them still running. The project's own checks of the ECO layout passed.
 
 **Release 1.0 is commit b50b73b, signed off at both levels with the release bars (runs/012):** from a clean clone of
 that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, and the whole sign-off runs ended `SIGNOFF
@@ -81,7 +82,7 @@ the top, both figures are given.
 | coverage of lines and branches | 90% | 100% and 100% at both levels | 1.0, 1.1 | runs/012, runs/014 |
 | DRC, LVS | clean | clean at both levels | 1.0, 1.1 | runs/012, runs/014 |
 | ECO cells added, moved, nets rerouted | at most 20, 0, at most 60 | 11, 0, 48 (9 removed, 0 resized) | 1.1 | runs/014 (`frozen`, `goals`) |
-| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 1,177 of 1,551 (75.9%, 12 draws) | 1.0 | runs/012, runs/013 (`make drc-draws`) |
+| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 1,177 of 1,551 (75.9%, 12 draws); top 709 of 1,551 (45.7%, 4 draws), 26 of the 28 windows the ECO touches | 1.0; 1.1 | runs/012, runs/013 (`make drc-draws`); runs/014 |
 
 Figures that include the SRAMs rest on their typical-only Liberty views and are estimates.
 
@@ -113,9 +114,9 @@ change against their slack (specification, Long nets; runs/013-crosstalk.rst); a
 
 Open and weak points:
 
-- Release 1.1 is not signed off. Its whole run with `--release` passed every check but `record`, which needs a row of
-  the new configuration in `runs/signoff.csv` and so cannot pass on a configuration's first run. What remains is one
-  run with `--record`, its rows committed, and then one whole run with `--release`.
+- Release 1.1 is not signed off. The configuration's record is committed (5dd5f15) and every check of its first
+  whole run but `record` passed; what remains is one whole run of the ECO configuration with `--release` to its end,
+  after the tile's, which passed at 5dd5f15.
 - Crosstalk is not analysed: sign-off times without it and the layout's crosstalk hold padding is off at the top
   (runs/006). runs/013 lists the top's long nets (record broadcast, tile returns, both links) with a worst-case
   estimate of the coupled delay change against their slack: hold is covered on every bus and setup on four of six,
@@ -134,8 +135,9 @@ Open and weak points:
   top). Over the default draw and further seeds, one tile window and 374 top windows (224 of them wholly over a tile copy) were never drawn; runs/012
   and runs/013 list them. The windows wholly over a tile copy hold the top's M8 and M9 straps and the vias down to
   the tiles' M7 supply pins as well as the tile's own stream-out, so the tile's draws do not cover them; 424
-  of the 648 such windows were drawn at the top. The draws ran on release 1.0's top; release 1.1's top was checked
-  by its own run's default draw only.
+  of the 648 such windows were drawn at the top. The draws ran on release 1.0's top. Release 1.1's top was drawn by
+  four further seeds, 709 windows, 26 of the 28 windows that the ECO touches (runs/014); the output of that count was
+  lost with the build folder and is not committed.
 - The tile's abstract was compared with flat timing at the worst path of each kind across its edges only (within
   0.7 ps, runs/011).
 - The first grids' IR maps are drawn on the present outline and flow, not the earlier outline where those grids were
@@ -198,7 +200,7 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 | release | commit | release run | verdicts |
 |---|---|---|---|
 | 1.0 | b50b73b | runs/012: `make signoff THREADS=8 CI_JOBS=4 SIGNOFF_FLAGS=--release` from a clean clone | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz: 30 passed`, own checks passed |
-| 1.1 (not signed off) | 25e09a6 | runs/014: the tile's whole run and the ECO configuration's whole run with `--release`, and `make eco-checks`, in the working tree | `SIGNOFF PASS hiz_tile: 28 passed`; `SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed; failed: record` (no recorded row yet); own checks passed |
+| 1.1 (not signed off) | 5dd5f15 | runs/014: the tile's and the ECO configuration's whole runs with `--release` on databases rebuilt at 5dd5f15; `make eco-checks` on the ECO database built at d609889 | `SIGNOFF PASS hiz_tile: 28 passed`; ECO run stopped for time after 17 checks passed (a first run: `SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed; failed: record`, before the record); own checks passed |
 
 Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
 (doc/integration.rst). Commits after it and before release 1.1 change records, documents, and the scripts and make targets that
@@ -206,5 +208,5 @@ count DRC windows, list IR hot spots and run the first grids' IR checks, not the
 
 Release 1.1 changes the top alone, by the functional ECO of runs/014: `eco/eco1.patch` on a copy of the RTL and the bench, `flow/eco.tcl` on the routed top of release
 1.0, and `signoff/euphorbia_hiz_eco1.toml`. `make` still rebuilds release 1.0's databases unchanged, and `make eco-handoff` hands off
-1.1's views in build/handoff-1.1. It is not tagged: its sign-off needs one more whole run of the ECO configuration with
-`--release` now that the record holds its row.
+1.1's views in build/handoff-1.1. It is not tagged: its sign-off needs one whole run of the ECO configuration with `--release`
+to its end, now that the record holds its rows.
