@@ -6,7 +6,8 @@ only resets the core for one cycle and the tiles' registered reset a cycle later
 many and a record can be sent into a full tile queue. Release 1.1 removes that restriction and changes ``ID`` to
 0x48495A02. The change lies in the top alone and was made as a functional ECO on the routed top database of release
 1.0; the tile is release 1.0's, GDS, LEF and Liberty. The runs below were made in the working tree between commits
-1b3f8a8 and d609889, whose ``make`` still rebuilds release 1.0's databases unchanged.
+1b3f8a8 and d609889, whose ``make`` still rebuilds release 1.0's databases unchanged, and the release run at commit
+26a3d46.
 
 Change
 ------
@@ -204,21 +205,68 @@ counts of the first builds (``make THREADS=8 build/hiz_tile/final/final.gds buil
 
 The tile's ended ``SIGNOFF PASS hiz_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
 faults`` in 69 minutes, with ``record`` passed (26 items); every figure that runs/signoff.csv holds for the tile
-equals that of the report to the digits the record keeps, so the rebuilt tile signs off as before. The ECO's run passed lock, size, structure,
-design, equiv, bench, placement, gatesim, coverage, frozen (against the rebuilt release 1.0
-DEF), rtl, mutants, lvs, drc, grid, power and crossings in its first 86 minutes, and was stopped after 104
+equals that of the report to the digits the record keeps, so the rebuilt tile signs off as before. The ECO's run
+passed lock, size, structure, design, equiv, bench, placement, gatesim, coverage, frozen (against the rebuilt release
+1.0 DEF), rtl, mutants, lvs, drc, grid, power and crossings in its first 86 minutes, and was stopped after 104
 minutes, before slack, corners, ir, clocks, sdc, constrained, exceptions, faults, levels, goals and record had ended,
-because the time available had run out. Release 1.1 still needs that run to end: one whole run of the ECO configuration
-with ``--release``, after the tile's, on the databases that ``make`` builds at this commit.
+because the time available had run out. Its build folder was later cleared, so that run has no report.
 
-IR drop over both levels at 1.25 times virus power (``scripts/ir_sum.py build/signoff/hiz_tile
-build/signoff/euphorbia_hiz_eco1``): 0.997% VDD and 0.999% VSS, top worst 1.756% and 1.709%, ``IR SUM PASS``, as
-release 1.0.
+Release run
+-----------
+
+Release 1.1 is commit 26a3d46 (tag ``release-1.1``), which differs from 5dd5f15 in README.md and this record only.
+Every level was built again from committed files at commit 26a3d46 into an empty build folder, with the same commands
+and thread counts as above (under 7 minutes for both levels, 1.2 minutes for ``make THREADS=4 eco-gds``), and both
+whole runs were started side by side on an otherwise idle machine of 15 cores::
+
+    signoff run signoff/hiz_tile.toml --release -j 4
+    signoff run signoff/euphorbia_hiz_eco1.toml --release -j 10
+
+The tile's ended in 37 minutes::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS hiz_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The ECO configuration's ended in 93 minutes (excerpt of its summary)::
+
+    PASS  equiv        6 of 6 items passed, 170 s
+    PASS  bench        17 of 17 items passed, 242 s
+    PASS  frozen       6 of 6 items passed, 261 s
+    PASS  mutants      2 of 2 items passed, 815 s
+    PASS  lvs          7 of 7 items passed, 2408 s
+    PASS  drc          3 of 3 items passed, 3310 s
+    PASS  power        5 of 5 items passed, 3696 s
+    PASS  slack        54 of 54 items passed, 3823 s
+    PASS  clocks       21 of 21 items passed, 4605 s
+    PASS  ir           2 of 2 items passed, 5262 s
+    PASS  routing      5 of 5 items passed, 5402 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 184 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS euphorbia_hiz_eco1: 32 passed; not applicable: antenna, rebuilt
+
+Its report gives the figures of the record: setup +24.993 ps (func and capture at SS), hold +8.064 ps (shift at FF),
+power 138.29 mW at SS on the virus run, drop 1.405% (8.853 mV), 15,858 cells at synthesis, 31,019 placed, 312,892
+logic cells over both levels, cells added 11, removed 9, resized 0, moved 0, nets rerouted 48, mutants 86.7% and
+85.0% of the control mutants (26 of 30, 17 of 20), lines and branches 100%, port skew 31.6 ps. ``levels`` read the
+tile's report of the run beside it. The reports stay in the build folder, outside the repository.
+
+``make THREADS=4 eco-checks`` ran beside the last hour of the ECO's run, on the same database, and passed every check, with release 1.1's figures
+unchanged: both equivalence steps EQUIVALENT, the scan shift, capture and reset X simulations passed, the clock report
+538.1 ps of insertion and 68.7 ps of skew at the top (slow), flat timing +4.5 ps of setup and +8.1 ps of hold over
+func, capture and shift at SS and FF, the floorplan and chain checks, the bump check and SLVT 6.9% at the top, 20.1% in
+the tile.
+
+IR drop over both levels at 1.25 times virus power, from the reports of the two release runs at 26a3d46
+(``scripts/ir_sum.py build/signoff/hiz_tile build/signoff/euphorbia_hiz_eco1``): 0.997% VDD and 0.999% VSS, top
+worst 1.756% and 1.709%, ``IR SUM PASS``, as release 1.0 and as at 5dd5f15.
 
 ``make signoff`` now runs release 1.0's levels and then the ECO, but it was not run as a whole for this record: the
-tile's run, the ECO's build, its whole run and ``make eco-checks`` were run one by one in the working tree, and release
-1.0's top was not signed off again. The CI script ran on a clean clone of commit d609889 with an empty home folder and
-passed in 39 minutes, beside these runs.
+builds, the tile's run, the ECO's run and ``make eco-checks`` were run one by one in the working tree (clean at
+26a3d46 for the release run), and release 1.0's top was not signed off again. The CI script ran on a clean clone of
+commit d609889 with an empty home folder and passed in 39 minutes, beside these runs; the project's CI passed on
+commit 26a3d46 in 33 minutes.
 
 DRC draws of release 1.1's top
 ------------------------------

@@ -15,15 +15,13 @@ The routed top and tile of runs/010, drawn by `flow/picture.tcl`: tiles 0 to 3 n
 mirrored south of it; the tile has all its pins on the south edge, which faces the spine. The top of release 1.1
 differs from this one by eleven cells in two places.
 
-**Release 1.1 (runs/014) is built but not yet signed off:** the top of release 1.0 with a functional ECO, made on
-its routed database, after which a reset pulse of any width resets its domain whole and `ID` reads 0x48495A02. The
-tile is release 1.0's. The ECO's own sign-off configuration (`signoff/euphorbia_hiz_eco1.toml`) holds the top's locked
-limits and freezes the 1.0 database but for the ECO's cells. Its first whole run with `--release` passed 31 checks and
-failed `record` alone, for want of a recorded row; a run with `--record` then wrote the configuration's 24 rows
-(commit 5dd5f15). At that commit, with both levels and the ECO rebuilt from committed files, the tile's whole run
-with `--release` ended `SIGNOFF PASS hiz_tile: 28 passed`, and the ECO's second whole run with `--release` passed
-17 checks (frozen, equiv, bench, mutants, lvs, drc and power among them) before it was stopped for time with
-slack, ir, clocks and the checks after them still running. The project's own checks of the ECO layout passed.
+**Release 1.1 is commit 26a3d46 (tag `release-1.1`), signed off at both levels with the release bars (runs/014):**
+the top of release 1.0 with a functional ECO, made on its routed database, after which a reset pulse of any width
+resets its domain whole and `ID` reads 0x48495A02. The tile is release 1.0's. The ECO's own sign-off configuration
+(`signoff/euphorbia_hiz_eco1.toml`) holds the top's locked limits and freezes the 1.0 database but for the ECO's
+cells. With both levels and the ECO rebuilt from committed files at 26a3d46, the whole runs with `--release` ended
+`SIGNOFF PASS hiz_tile: 28 passed` and `SIGNOFF PASS euphorbia_hiz_eco1: 32 passed` (frozen, equiv, levels, goals
+and record among them), and the project's own checks of the ECO layout passed.
 
 **Release 1.0 is commit b50b73b, signed off at both levels with the release bars (runs/012):** from a clean clone of
 that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, and the whole sign-off runs ended `SIGNOFF
@@ -50,8 +48,8 @@ still rebuilds release 1.0.
 
 The figures come from the runs named in the last column, whose records in runs/ give the commit each was made on,
 and the release column says which release's layout they belong to. runs/012 is the release run of 1.0 (commit
-b50b73b), whose layouts equal those built at commit b371e67 for runs/010. runs/014 is release 1.1's: the tile's whole
-run again on the same tile layout, and the whole run and own checks of the ECO top. Where the two releases differ at
+b50b73b), whose layouts equal those built at commit b371e67 for runs/010. runs/014 is release 1.1's (commit 26a3d46): the tile's
+whole run again on the same tile layout, and the whole run and own checks of the ECO top. Where the two releases differ at
 the top, both figures are given.
 
 | target | limit | measured | release | run |
@@ -95,7 +93,8 @@ the tile and the top (`SIGNOFF PASS`, die-area goals included), the three-step e
 the RTL, the scan shift, capture and reset simulations, flat timing across both levels with every tile copy
 annotated, clock insertion and skew, SLVT share, IR drop at both levels and the routed utilization check; the
 hand-off views (`make handoff`), the tile abstract's accuracy and the integration notes; the IR maps of the first and
-the final grids at 1.25 times virus power with their hot spots; release 1.0 (commit b50b73b).
+the final grids at 1.25 times virus power with their hot spots; release 1.0 (commit b50b73b); release 1.1 (commit
+26a3d46), the ECO below, signed off with its own configuration beside release 1.0's tile.
 
 Release 1.1 (runs/014) changed only the top, by a functional ECO on its routed database: each reset synchronizer
 holds its reset for two edges once its second stage has seen it, so a reset pulse of any width resets its whole
@@ -114,9 +113,6 @@ change against their slack (specification, Long nets; runs/013-crosstalk.rst); a
 
 Open and weak points:
 
-- Release 1.1 is not signed off. The configuration's record is committed (5dd5f15) and every check of its first
-  whole run but `record` passed; what remains is one whole run of the ECO configuration with `--release` to its end,
-  after the tile's, which passed at 5dd5f15.
 - Crosstalk is not analysed: sign-off times without it and the layout's crosstalk hold padding is off at the top
   (runs/006). runs/013 lists the top's long nets (record broadcast, tile returns, both links) with a worst-case
   estimate of the coupled delay change against their slack: hold is covered on every bus and setup on four of six,
@@ -200,13 +196,14 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 | release | commit | release run | verdicts |
 |---|---|---|---|
 | 1.0 | b50b73b | runs/012: `make signoff THREADS=8 CI_JOBS=4 SIGNOFF_FLAGS=--release` from a clean clone | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz: 30 passed`, own checks passed |
-| 1.1 (not signed off) | 5dd5f15 | runs/014: the tile's and the ECO configuration's whole runs with `--release` on databases rebuilt at 5dd5f15; `make eco-checks` on the ECO database built at d609889 | `SIGNOFF PASS hiz_tile: 28 passed`; ECO run stopped for time after 17 checks passed (a first run: `SIGNOFF FAIL euphorbia_hiz_eco1: 31 passed; failed: record`, before the record); own checks passed |
+| 1.1 | 26a3d46 | runs/014: the tile's and the ECO configuration's whole runs with `--release` on databases rebuilt from committed files at 26a3d46, and `make eco-checks` on the same ECO database | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz_eco1: 32 passed`, own checks passed |
 
 Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
-(doc/integration.rst). Commits after it and before release 1.1 change records, documents, and the scripts and make targets that
-count DRC windows, list IR hot spots and run the first grids' IR checks, not the design, its constraints or its layout flow.
+(doc/integration.rst). Commits after it and before release 1.1 change records, documents, the ECO's own files (below), and the scripts and make
+targets that count DRC windows, list IR hot spots and run the first grids' IR checks, not release 1.0's design, its constraints
+or its layout flow.
 
 Release 1.1 changes the top alone, by the functional ECO of runs/014: `eco/eco1.patch` on a copy of the RTL and the bench, `flow/eco.tcl` on the routed top of release
 1.0, and `signoff/euphorbia_hiz_eco1.toml`. `make` still rebuilds release 1.0's databases unchanged, and `make eco-handoff` hands off
-1.1's views in build/handoff-1.1. It is not tagged: its sign-off needs one whole run of the ECO configuration with `--release`
-to its end, now that the record holds its rows.
+1.1's views in build/handoff-1.1. It is commit 26a3d46, with the annotated tag `release-1.1`;
+the commits after it change records and documents only.
