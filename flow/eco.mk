@@ -73,6 +73,13 @@ $(ECO)/final/final.gds: $(ECO)/gds.sum
 eco: $(ECO)/final/final.odb
 eco-gds: $(ECO)/final/final.gds
 
+# Pictures of the ECO from its GDS: the die with each group of added cells framed, and a close view of each group
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/final.gds build/euphorbia_hiz/final/final.def scripts/eco_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start build/euphorbia_hiz/final/final.def --eco $(ECO)/final/final.def \
+	  --gds $(ECO)/final/final.gds --lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --out $(ECO)/final/$(ECO_NAME)
+
 # Equivalence in two steps: the patched RTL against its synthesized netlist, and that netlist against the routed
 # netlist of the ECO, with scan held off
 $(ECO)/equiv/result.txt: $(ECO)/synth/synth.v $(ECO)/final/final.v $(EQUIV_JOB) $(EQUIV_ECO_JOB) tools/tools.mk tools/eco.mk

@@ -268,6 +268,16 @@ builds, the tile's run, the ECO's run and ``make eco-checks`` were run one by on
 commit d609889 with an empty home folder and passed in 39 minutes, beside these runs; the project's CI passed on
 commit 26a3d46 in 33 minutes.
 
+Pictures
+--------
+
+``make eco-picture`` (``scripts/eco_picture.py``) drew doc/images/eco1_die.png, eco1_area0.png and eco1_area1.png
+from the ECO's GDS built at commit 26a3d46: the 11 added cells (filler, tap and decap cells left out) lie in two
+groups, 8 on the west edge at x 2.6 to 9.2 um, y 160.0 to 168.3 um (the AXI4-Lite reset synchronizer's third stage
+and AND cell, and the five new cells of the ``ID`` cones) and 3 in the spine at x 193.0 to 193.6 um, y 203.4 to 203.7
+um (the core reset synchronizer's third stage, AND cell and an inverter). Given the same DEF twice, the script stopped
+with "adds no logic cell".
+
 DRC draws of release 1.1's top
 ------------------------------
 

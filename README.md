@@ -13,7 +13,14 @@ dispatcher and the AXI4-Lite registers.
 
 The routed top and tile of runs/010, drawn by `flow/picture.tcl`: tiles 0 to 3 north of the SRAM spine, tiles 4 to 7
 mirrored south of it; the tile has all its pins on the south edge, which faces the spine. The top of release 1.1
-differs from this one by eleven cells in two places.
+differs from this one by eleven cells in two places, framed below.
+
+![release 1.1's top with the ECO's two groups of added cells framed](doc/images/eco1_die.png)
+
+Release 1.1's top, drawn from its GDS (metal 4 to 7) by `scripts/eco_picture.py` (`make eco-picture`, on the ECO
+database built at commit 26a3d46): the west frame holds the AXI4-Lite reset synchronizer's third stage and AND cell and
+the new cones of `ID`, the frame in the spine the core reset synchronizer's third stage and AND cell. Close views with
+each added cell framed: doc/images/eco1_area0.png (west) and doc/images/eco1_area1.png (spine).
 
 **Release 1.1 is commit 26a3d46 (tag `release-1.1`), signed off at both levels with the release bars (runs/014):**
 the top of release 1.0 with a functional ECO, made on its routed database, after which a reset pulse of any width
