@@ -274,8 +274,8 @@ Pictures
 ``make eco-picture`` (``scripts/eco_picture.py``) drew doc/images/eco1_die.png, eco1_area0.png and eco1_area1.png
 from the ECO's GDS built at commit 26a3d46: the 11 added cells (filler, tap and decap cells left out) lie in two
 groups, 8 on the west edge at x 2.6 to 9.2 um, y 160.0 to 168.3 um (the AXI4-Lite reset synchronizer's third stage
-and AND cell, and the five new cells of the ``ID`` cones) and 3 in the spine at x 193.0 to 193.6 um, y 203.4 to 203.7
-um (the core reset synchronizer's third stage, AND cell and an inverter). Given the same DEF twice, the script stopped
+and AND cell, and six of the seven gates of the new cones) and 3 in the spine at x 193.0 to 193.6 um, y 203.4 to 203.7
+um (the core reset synchronizer's third stage and AND cell, and the seventh gate, an inverter). Given the same DEF twice, the script stopped
 with "adds no logic cell".
 
 DRC draws of release 1.1's top

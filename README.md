@@ -19,7 +19,8 @@ differs from this one by eleven cells in two places, framed below.
 
 Release 1.1's top, drawn from its GDS (metal 4 to 7) by `scripts/eco_picture.py` (`make eco-picture`, on the ECO
 database built at commit 26a3d46): the west frame holds the AXI4-Lite reset synchronizer's third stage and AND cell and
-the new cones of `ID`, the frame in the spine the core reset synchronizer's third stage and AND cell. Close views with
+six of the seven gates of the new cones, the frame in the spine the core reset synchronizer's third stage and AND cell
+and the seventh gate. Close views with
 each added cell framed: doc/images/eco1_area0.png (west) and doc/images/eco1_area1.png (spine).
 
 **Release 1.1 is commit 26a3d46 (tag `release-1.1`), signed off at both levels with the release bars (runs/014):**
