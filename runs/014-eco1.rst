@@ -295,8 +295,17 @@ passed. Not drawn: column 8 row 17, which none of release 1.0's twelve draws dre
 release 1.0's default draw drew. The default draw of the stopped release run above was not counted, since that
 run wrote no report.
 
-The four draws' folders and the script's output were lost when the build folder was cleared by the shutdown above,
-so the output is not committed; the figures are those the script printed then.
+The four draws' folders and the script's output were lost when the build folder was cleared, so that output is not
+committed; the figures of the paragraph above are those the script printed then.
+
+The four draws were then run again, side by side at ``-j 3`` each, on the ECO database built at commit 26a3d46 for
+the release run; each passed ``drc`` in 52 to 53 minutes. ``scripts/drc_windows.py`` over the release run's default
+draw and the four, with ``--def``, ``--lef`` (the SRAMs' and the tile's LEF) and ``--changed``, wrote
+runs/014-drc-windows-eco1.txt, committed as it wrote it: 801 of the 1,551 windows (51.6%) drawn over the five, every
+draw with ``drc`` passed; of the 750 never drawn, 407 lie wholly over a tile copy (241 of the 648 such windows were
+drawn) and 15 wholly over a record SRAM. Of the 28 windows that the ECO touches, 27 were drawn and passed; column 8
+row 17 (x 79.2 to 89.1 um, y 166.9 to 176.7 um, with no added cell, inside the wiring boxes of rerouted nets) was drawn by none of these five draws
+nor by any of release 1.0's twelve.
 
 What went wrong or stays open
 -----------------------------
@@ -308,5 +317,10 @@ What went wrong or stays open
   touched. The ECO's make rules now pass the file list as an argument.
 - The random-pattern comparison of ``scripts/eco_cones.py`` decides what to copy, not what is correct; the equivalence
   proofs above are the check.
-- The hand-off views of release 1.1 were built with ``make eco-handoff`` (24 files, manifest passed); the top's
-  Liberty views were written one corner a session from the ECO database, as release 1.0's were.
+- The hand-off views of release 1.1 were built with ``make eco-handoff`` (24 files, manifest passed), again on the
+  databases built at commit 26a3d46; the top's Liberty views were written one corner a session from the ECO database,
+  as release 1.0's were, and the tile's views from an SDC that leaves the input drivers out of the timing model.
+- One window that the ECO touches, column 8 row 17, was drawn by no DRC draw of either release.
+- The ECO leaves release 1.0's open points as they were: crosstalk is not analysed, and the margins stay thin (flat
+  setup +4.5 ps at the top's ``bin_valid`` port paths, hold +8.1 ps at the top at sign-off).
+- ``make signoff`` was not run as a whole from a clean clone for release 1.1; its parts were run one by one above.

@@ -88,7 +88,7 @@ the top, both figures are given.
 | coverage of lines and branches | 90% | 100% and 100% at both levels | 1.0, 1.1 | runs/012, runs/014 |
 | DRC, LVS | clean | clean at both levels | 1.0, 1.1 | runs/012, runs/014 |
 | ECO cells added, moved, nets rerouted | at most 20, 0, at most 60 | 11, 0, 48 (9 removed, 0 resized) | 1.1 | runs/014 (`frozen`, `goals`) |
-| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 1,177 of 1,551 (75.9%, 12 draws); top 709 of 1,551 (45.7%, 4 draws), 26 of the 28 windows the ECO touches | 1.0; 1.1 | runs/012, runs/013 (`make drc-draws`); runs/014 |
+| DRC windows checked over all draws | none | tile 120 of 121 (99.2%, 13 draws); top 1,177 of 1,551 (75.9%, 12 draws); top 801 of 1,551 (51.6%, 5 draws), 27 of the 28 windows the ECO touches | 1.0; 1.1 | runs/012, runs/013 (`make drc-draws`); runs/014 (runs/014-drc-windows-eco1.txt) |
 
 Figures that include the SRAMs rest on their typical-only Liberty views and are estimates.
 
@@ -140,8 +140,9 @@ Open and weak points:
   and runs/013 list them. The windows wholly over a tile copy hold the top's M8 and M9 straps and the vias down to
   the tiles' M7 supply pins as well as the tile's own stream-out, so the tile's draws do not cover them; 424
   of the 648 such windows were drawn at the top. The draws ran on release 1.0's top. Release 1.1's top was drawn by
-  four further seeds, 709 windows, 26 of the 28 windows that the ECO touches (runs/014); the output of that count was
-  lost with the build folder and is not committed.
+  its release run and four further seeds, 801 windows, 27 of the 28 that the ECO touches (runs/014-drc-windows-eco1.txt);
+  the one left, column 8 row 17, holds no added cell, only part of the wiring boxes of rerouted nets, and no draw of
+  either release drew it.
 - The tile's abstract was compared with flat timing at the worst path of each kind across its edges only (within
   0.7 ps, runs/011).
 - The first grids' IR maps are drawn on the present outline and flow, not the earlier outline where those grids were
