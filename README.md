@@ -20,8 +20,8 @@ differs from this one by eleven cells in two places, framed below.
 Release 1.1's top, drawn from its GDS (metal 4 to 7) by `scripts/eco_picture.py` (`make eco-picture`, on the ECO
 database built at commit 26a3d46): the west frame holds the AXI4-Lite reset synchronizer's third stage and AND cell and
 six of the seven gates of the new cones, the frame in the spine the core reset synchronizer's third stage and AND cell
-and the seventh gate. Close views with
-each added cell framed: doc/images/eco1_area0.png (west) and doc/images/eco1_area1.png (spine).
+and the seventh gate. Close views with each added cell framed: doc/images/eco1_area0.png (west) and
+doc/images/eco1_area1.png (spine).
 
 **Release 1.1 is commit 26a3d46 (tag `release-1.1`), signed off at both levels with the release bars (runs/014):**
 the top of release 1.0 with a functional ECO, made on its routed database, after which a reset pulse of any width
@@ -29,7 +29,8 @@ resets its domain whole and `ID` reads 0x48495A02. The tile is release 1.0's. Th
 (`signoff/euphorbia_hiz_eco1.toml`) holds the top's locked limits and freezes the 1.0 database but for the ECO's
 cells. With both levels and the ECO rebuilt from committed files at 26a3d46, the whole runs with `--release` ended
 `SIGNOFF PASS hiz_tile: 28 passed` and `SIGNOFF PASS euphorbia_hiz_eco1: 32 passed` (frozen, equiv, levels, goals
-and record among them), and the project's own checks of the ECO layout passed.
+and record among them), and the project's own checks of the ECO layout passed. Its figures are those of release
+1.0 but where the Targets table gives a second figure for 1.1.
 
 **Release 1.0 is commit b50b73b, signed off at both levels with the release bars (runs/012):** from a clean clone of
 that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, and the whole sign-off runs ended `SIGNOFF
