@@ -266,7 +266,8 @@ worst 1.756% and 1.709%, ``IR SUM PASS``, as release 1.0 and as at 5dd5f15.
 builds, the tile's run, the ECO's run and ``make eco-checks`` were run one by one in the working tree (clean at
 26a3d46 for the release run), and release 1.0's top was not signed off again. The CI script ran on a clean clone of
 commit d609889 with an empty home folder and passed in 39 minutes, beside these runs; the project's CI passed on
-commit 26a3d46 in 33 minutes.
+commit 26a3d46 in 33 minutes, and the CI script passed on a clean clone of commit b3f27b2 with an empty home
+folder in 35 minutes, alone on the machine.
 
 Pictures
 --------
