@@ -46,7 +46,9 @@ clock          period    what the chip provides
 =============  ========  =================================================================================
 ``clk``        714 ps    the core clock, 1.4006 GHz, into the south pin
 ``axi_clk``    1428 ps   ``clk`` divided by two outside the block, with its rising edges on every other rising
-                         edge of ``clk``; the two are timed as one family, so the phase must hold at the pins
+                         edge of ``clk``. The block is timed with the two in phase at their pins. An offset
+                         between them there must fit within the clock uncertainty of 21 ps for setup and 8 ps
+                         for hold
 ``scan_clk``   10 ns     shift clock, asynchronous to both; only used with ``test_mode`` and ``scan_en`` high
 =============  ========  =================================================================================
 

@@ -2,7 +2,7 @@ euphorbia-hiz interface guide
 =============================
 
 This guide gives what can be seen at the ports and registers of ``euphorbia_hiz`` and of its tile ``hiz_tile``. The
-formats of the record, the link words and the culling rules are in the specification (doc/specification.rst).
+formats of the record, the link words and the culling rules are in the specification.
 
 Top ports
 ---------
@@ -63,8 +63,10 @@ Dispatch link
 
 A word moves on a rising edge of ``clk`` at which ``disp_valid`` and ``disp_ready`` are both high. Once
 ``disp_valid`` is high it stays high with ``disp_data`` unchanged until the word moves. ``disp_ready`` may change at
-any edge. When ``disp_ready`` stays high, the dispatcher sends one word every cycle for as long as tested bins are
-waiting.
+any edge. The dispatcher reads one mask a cycle, in index order up to the bin's last survivor, and sends a word for each
+mask that is not zero. With ``disp_ready`` high, a bin whose primitives all survive leaves at one word a cycle, and each
+culled primitive before the last survivor costs a cycle. While ``cull_bypass`` applies to a bin, every primitive of the
+bin counts as a survivor.
 
 AXI4-Lite registers
 -------------------
@@ -91,7 +93,8 @@ offset   register             access  reset           fields
                                                       block. Bits 31:2 read as zero.
 0x00C    ``BIN_COUNT``        RO      0               bins dispatched, counting to 2^32 - 1 and wrapping
 0x010    ``PRIM_COUNT``       RO      0               primitives accepted from the binner
-0x014    ``SURVIVOR_COUNT``   RO      0               primitive words dispatched, empty-bin words excluded
+0x014    ``SURVIVOR_COUNT``   RO      0               primitive words dispatched, not counting words with
+                                                      ``no_survivor`` set
 0x018    ``COUNT_CLEAR``      WO      0               writing 1 to bit 0 clears the three counters. Reads zero.
 0x01C    ``SCRATCH``          RW      0x00000000      no effect on the block
 =======  ===================  ======  ==============  ==========================================================
@@ -108,7 +111,8 @@ requests                                                        outcome
 ==============================================================  ======================================================
 AXI write and read of one register taken on one edge            the read returns the value before the write
 ``COUNT_CLEAR`` and a counted event on one ``clk`` edge         the clear wins, and the event is not counted
-``STATUS.overflow`` W1C and a new overflow on one edge          the bit stays set
+``STATUS.overflow`` W1C and a new overflow on one edge          the bit stays set. An overflow is new on the ``clk``
+                                                                edge after its 256th word moves
 ``CTRL.cull_bypass`` written while a bin is dispatched          the bin in dispatch keeps the value it started with
 Binner word and the last dispatch word of the bank's bin        ordered by the bank rotation. No conflict reaches an
                                                                 SRAM, since a bank is read only after it is loaded

@@ -7,7 +7,7 @@ may be visible are sent, in draw order, to the shading cores, each with a visibi
 it may be visible. A primitive that is culled is never sent. The block runs at 1.40 GHz on ASAP7 and is built as two
 levels: the test tile ``hiz_tile``, hardened once and placed eight times, and the top ``euphorbia_hiz``.
 
-Ports, registers and what can be observed at them are specified in the interface guide (doc/interface.rst). This guide
+Ports, registers and what can be observed at them are specified in the interface guide. This guide
 gives the function, the formats and the structure.
 
 Bins, tiles and cells
@@ -154,7 +154,9 @@ Culling
 Each tile tests a primitive in every cell of its region that lies in the bounding box, and builds one survivor bit for
 each of its four quadrants. A quadrant bit is set when some cell of the quadrant survives. The mask in the dispatch word
 is the eight tiles' quadrant bits. A primitive whose 32 bits are all zero is culled. When ``CTRL.cull_bypass`` is set,
-every primitive of a bin whose dispatch starts after the write is sent with a mask of 0xFFFFFFFF.
+every primitive of a bin that the bit applies to is sent with a mask of 0xFFFFFFFF. A write applies to every bin whose
+last binner word moves after the write takes effect, and to no bin whose first dispatch word moved before it. A bin
+between the two takes one value or the other, for all its words.
 
 The coarse depth store holds ``zmax`` for each cell of the region: an upper bound of every depth written in the cell
 during the bin. At the start of every bin all 64 cells read as 0xFFFFFF.
@@ -216,10 +218,10 @@ Data flow
    parity.
 6. Collection. ``result_collect`` gathers the eight tiles' results of a primitive into a 32-bit mask and writes it to
    the mask bank of its bin, one ``fakeram7_256x32`` per bin behind ``sram_256x32`` wrappers.
-7. Dispatch. ``dispatcher`` reads the mask bank of the oldest tested bin in index order and sends every primitive whose
-   mask is not zero, one a cycle, through an output register and a three-word queue on the ``disp_`` link. A mask is
-   read only when the queue has room for it, so no read is repeated, and a mask bank goes back to the collector in
-   the cycle of its last read.
+7. Dispatch. ``dispatcher`` reads one mask a cycle from the mask bank of the oldest tested bin, in index order up to
+   the bin's last survivor, and sends each primitive whose mask is not zero through an output register and a
+   three-word queue on the ``disp_`` link. A mask is read only when the queue has room for it, so no read is repeated,
+   and a mask bank goes back to the collector in the cycle of its last read.
 
 Flow control
 ~~~~~~~~~~~~
@@ -258,7 +260,8 @@ stage      unit                work
 Q          ``record_queue``    eight-entry record queue, whose head is the tile's input register; credit return
                                when a record starts
 W          ``cell_walker``     walks bounding box and region in raster order, one cell a cycle, and gives one empty
-                               slot to a primitive that misses the region; per-primitive setup at the first cell
+                               slot, one cycle at either stamp size, to a primitive that misses the region;
+                               per-primitive setup at the first cell
 E1, E2     ``edge_eval``       three edge functions at 64 samples, from the cell origin value plus per-primitive
                                pixel and sample offsets; coverage mask
 E1, E2     ``depth_interp``    24-bit plane depth at 64 samples, clamped; the farthest sample of the cell
@@ -553,8 +556,12 @@ Throughput
 ~~~~~~~~~~
 
 A 3840 x 2160 frame at 4x MSAA and depth complexity 9 needs 298.6 M sample tests. At 240 Hz they must finish in a
-tenth of the frame, which is 716.6 G tests/s, or 511.86 a cycle at 1.4006 GHz. Eight tiles of 64 samples give 512 a
-cycle when every tile tests a cell every cycle. The dispatcher sends one primitive a cycle.
+tenth of the frame, which is 716.6 G tests/s, or 511.86 a cycle at 1.40 GHz. Eight tiles of 64 samples give 512 a
+cycle when every tile tests a cell every cycle. The dispatcher sends at most one primitive a cycle.
+
+A bin's records are issued only after the whole bin is loaded, so one record a cycle holds only while every bin takes
+at least as long to test as the next takes to load. A bin with more records than the one before it leaves the tiles
+waiting for the difference.
 
 Power grid
 ----------

@@ -66,7 +66,7 @@ the top, both figures are given.
 | sample tests per cycle (virus) | at least 511.86 | 512 | 1.0, 1.1 | bench `virus`, runs/012, runs/014 |
 | dispatch per cycle, one bin | at least 1.0 | 1.0 | 1.0, 1.1 | bench `virus`, runs/012, runs/014 |
 | dispatch per cycle, consecutive full bins | at least 1.0 | 1.0 | 1.0, 1.1 | bench `multibin`, runs/012, runs/014 |
-| records per cycle, one-cell primitives | 1.0 | 1.0 | 1.0, 1.1 | bench `cells`, runs/012, runs/014 |
+| records per cycle, one-cell primitives, consecutive full bins | 1.0 | 1.0 | 1.0, 1.1 | bench `cells`, runs/012, runs/014 |
 | tile cells at synthesis | about 38,000 | 37,500 | 1.0, 1.1 | runs/001, runs/012 |
 | top's own cells at synthesis | planned 15,847 (corrected, see Status) | 15,847; 15,858 | 1.0; 1.1 | runs/012; runs/014 |
 | logic cells of both levels | about 318,000 | 312,893; 312,892 | 1.0; 1.1 | runs/012; runs/014 (`levels`) |
@@ -189,7 +189,7 @@ routed floorplan check failed on the earlier 64.5% tile and the bump check on th
 `make handoff` builds the hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty at SS, TT and FF,
 netlists with and without supply pins, SPEF, an SDC for each mode with its budget references named, the virus
 activity over its power window as VCD, and a manifest), then those of release 1.1 into build/handoff-1.1/, with the
-ECO's top and 1.0's tile; doc/integration.rst says what each is for.
+ECO's top and 1.0's tile; the integration notes say what each is for.
 
 `GRID=first` builds any goal with the first power grids (`flow/LEVEL/grid_first.tcl`) in build/grid-first, a copy of
 the root by links, leaving build/ as it is: `make ir-run GRID=first` and `make ir-run` run sign-off's power and IR
@@ -209,7 +209,7 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 | 1.1 | 26a3d46 | runs/014: the tile's and the ECO configuration's whole runs with `--release` on databases rebuilt from committed files at 26a3d46, and `make eco-checks` on the same ECO database | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz_eco1: 32 passed`, own checks passed |
 
 Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
-(doc/integration.rst). Commits after it and before release 1.1 change records, documents, the ECO's own files (below), and the scripts and make
+(integration notes, Hand-off files). Commits after it and before release 1.1 change records, documents, the ECO's own files (below), and the scripts and make
 targets that count DRC windows, list IR hot spots and run the first grids' IR checks, not release 1.0's design, its constraints
 or its layout flow.
 
