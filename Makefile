@@ -119,7 +119,9 @@ build/%/place.odb: build/%/place.sum
 
 build/%/place.def build/%/place.v: build/%/place.odb ;
 
-# Timing of a placed level by mode at the slow corner
+# Timing of a placed level by mode at the slow corner, which must be within 5% of the clock period
+PLACED_SLACK_LIMIT := -36
+
 build/%/place_timing.txt: build/%/place.odb constraints/$$*/func.sdc constraints/$$*/capture.sdc flow/report.tcl
 	@echo "== Placed timing of $*"
 	@rm -f $@
@@ -152,6 +154,7 @@ timing: build/$(LEVEL)/place_timing.txt
 
 # Both levels as far as the flow goes
 flow-ci: $(foreach level,$(LEVELS),build/$(level)/place_timing.txt)
+	$(PYTHON) scripts/flow_gate.py --stage place --min-slack $(PLACED_SLACK_LIMIT) $(LEVELS)
 	$(MAKE) check-floorplan early equiv
 
 # Floorplan and scan targets on the placed design
@@ -268,6 +271,8 @@ ci:
 ci-model:
 	@echo "== Reference model tests"
 	$(PYTHON) -m pytest -q tests/test_model.py
+	@echo "== Own checks on written inputs"
+	$(PYTHON) -m pytest -q tests/test_checks.py
 
 ci-signoff:
 	@echo "== Sign-off of the sources, bench and mutants"
@@ -278,9 +283,10 @@ ci-signoff:
 	$(MAKE) eco-src
 	signoff run signoff/euphorbia_hiz_$(ECO_NAME).toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff-$(ECO_NAME)
 
-ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb)
+ci-flow: $(foreach level,$(LEVELS),build/$(level)/final/final.odb build/$(level)/place_timing.txt)
 	@echo "== Flow results against the pending list"
 	$(PYTHON) scripts/flow_gate.py $(LEVELS)
+	$(PYTHON) scripts/flow_gate.py --stage place --min-slack $(PLACED_SLACK_LIMIT) $(LEVELS)
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/final.v)
 	$(MAKE) check-floorplan check-routed-floorplan check-bumps early equiv
 

@@ -100,6 +100,11 @@ build/%/reports/flat_timing.txt: build/%/final/final.odb $$(if $$($$*_GDS_BLOCKS
 	  done; \
 	done
 
+# The verdict on the whole report: every mode at both corners must meet setup and hold
+build/%/reports/flat_timing.verdict: build/%/reports/flat_timing.txt scripts/check_flat_timing.py
+	$(PYTHON) scripts/check_flat_timing.py $< --level $* | tee $@.partial
+	mv $@.partial $@
+
 # The tile's timing abstract against flat timing, at the paths across the tile copies' edges, by mode and corner
 build/euphorbia_hiz/reports/boundary.txt: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.odb \
 		scripts/flat_timing.tcl scripts/boundary_abstract.tcl scripts/boundary_timing.tcl scripts/boundary_compare.py
@@ -125,6 +130,24 @@ flat-timing-bad: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.
 	  echo "FAIL: flat timing passed with seven tile copies unannotated"; exit 1; \
 	else \
 	  grep -q "loaded drivers have no parasitics" build/bad/flat_timing_one_copy.log && echo "pass: flat timing stopped on the unannotated copies"; \
+	fi
+
+# The flat timing on a bad input: both clocks' periods 20 and 40 ps shorter in a copy of the functional constraints,
+# which must give negative setup slack and fail the verdict
+.PHONY: flat-timing-tight
+flat-timing-tight: build/euphorbia_hiz/final/final.odb build/hiz_tile/final/final.odb scripts/flat_timing.tcl scripts/check_flat_timing.py
+	@mkdir -p build/bad && rm -f build/bad/flat_timing_tight.txt
+	sed -e 's/-period 714 /-period 694 /' -e 's/-period 1428 /-period 1388 /' constraints/euphorbia_hiz/func.sdc > build/bad/func_tight.sdc
+	grep -q -- "-period 694 " build/bad/func_tight.sdc && grep -q -- "-period 1388 " build/bad/func_tight.sdc
+	sed -e 's|read_sdc constraints/$$level/$$mode.sdc|read_sdc build/bad/func_tight.sdc|' \
+	  -e 's|> $$build/reports/flat_|> build/bad/flat_tight_|' scripts/flat_timing.tcl > build/bad/flat_timing_tight.tcl
+	grep -q "read_sdc build/bad/func_tight.sdc" build/bad/flat_timing_tight.tcl
+	test "$$(grep -c '> build/bad/flat_tight_' build/bad/flat_timing_tight.tcl)" = 2
+	$(call run_layout,euphorbia_hiz,build/bad/flat_timing_tight.tcl,build/bad/flat_timing_tight.log,MODE=func CORNER=slow REPORT=build/bad/flat_timing_tight.txt)
+	@if $(PYTHON) scripts/check_flat_timing.py build/bad/flat_timing_tight.txt --level euphorbia_hiz --modes func --corners slow; then \
+	  echo "FAIL: the flat timing verdict passed with the clocks 3% faster"; exit 1; \
+	else \
+	  grep -q "setup WNS -" build/bad/flat_timing_tight.txt && echo "pass: the flat timing verdict failed on negative setup slack"; \
 	fi
 
 # Hand-off views of both levels in build/handoff/LEVEL, with a manifest, and the virus activity of the block; then
@@ -181,7 +204,7 @@ gds: build/$(LEVEL)/final/final.gds
 picture: build/$(LEVEL)/final/$(LEVEL).png
 routed-views: build/hiz_tile/views/routed.done
 clock-report: build/$(LEVEL)/reports/clock.txt
-flat-timing: build/$(LEVEL)/reports/flat_timing.txt
+flat-timing: build/$(LEVEL)/reports/flat_timing.verdict
 backend: gds picture clock-report
 
 # Power and IR drop of both levels from sign-off, each level in build/ir/LEVEL; the top counts each tile copy

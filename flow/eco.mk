@@ -144,12 +144,16 @@ $(ECO)/reports/flat_timing.txt: $(ECO)/final/final.odb build/hiz_tile/final/fina
 	  done; \
 	done
 
+$(ECO)/reports/flat_timing.verdict: $(ECO)/reports/flat_timing.txt scripts/check_flat_timing.py
+	$(PYTHON) scripts/check_flat_timing.py $< --level euphorbia_hiz | tee $@.partial
+	mv $@.partial $@
+
 .PHONY: eco-equiv eco-dft eco-checks
 eco-equiv: $(ECO)/equiv/result.txt
 eco-dft: $(ECO)/dft/shift/result.txt $(ECO)/dft/capture/result.txt $(ECO)/dft/xcheck/result.txt $(ECO)/dft/xcheck_netlist/result.txt
 
 # The project's own checks of the ECO layout
-eco-checks: $(ECO)/final/final.gds eco-equiv eco-dft $(ECO)/reports/clock.txt $(ECO)/reports/flat_timing.txt
+eco-checks: $(ECO)/final/final.gds eco-equiv eco-dft $(ECO)/reports/clock.txt $(ECO)/reports/flat_timing.verdict
 	# The rows' utilization before routing was judged on the released layout, and the ECO's DEF is filled
 	$(PYTHON) scripts/check_floorplan.py --level euphorbia_hiz --def $(ECO)/final/final.def --chains build/euphorbia_hiz/stitch_chains.txt \
 	  --skip utilization

@@ -37,7 +37,8 @@ def write_cell_models(path):
 
 
 def run_bench(command, out, expected):
-    """Run a bench, echo and log its output, and return the pass and fail counts of its last line."""
+    """Run a bench, echo and log its output, and return the pass and fail counts of its last line, with a shortfall
+    of passes against the expected count taken as failures."""
     print(f"Running {command}", flush=True)
     started = time.time()
     summary = None
@@ -58,6 +59,9 @@ def run_bench(command, out, expected):
         print(f"Simulation ended with code {run.returncode} after {seconds:.0f} s")
     if run.returncode != 0 and summary[1] == 0:
         summary = (summary[0], 1)
+    if summary[0] < expected:
+        print(f"Only {summary[0]} checks passed where at least {expected} were expected")
+        summary = (summary[0], max(summary[1], expected - summary[0]))
     (out / "result.txt").write_text(f"{summary[0]} passed, {summary[1]} failed\n")
     return summary
 
