@@ -169,7 +169,12 @@ reason = "DLLx1 lockup latches where a scan chain leaves a clock-tree branch or 
 
 [[allow]]
 what = "unread_input"
-names = ["bin_data[27*]", "bin_data[28*]", "bin_data[29*]", "bin_data[30*]"]
+names = [
+    "bin_data[270]", "bin_data[271]", "bin_data[272]", "bin_data[273]", "bin_data[274]", "bin_data[275]", "bin_data[276]", "bin_data[277]", "bin_data[278]",
+    "bin_data[279]", "bin_data[280]", "bin_data[281]", "bin_data[282]", "bin_data[283]", "bin_data[284]", "bin_data[285]", "bin_data[286]", "bin_data[287]",
+    "bin_data[288]", "bin_data[289]", "bin_data[290]", "bin_data[291]", "bin_data[292]", "bin_data[293]", "bin_data[294]", "bin_data[295]", "bin_data[296]",
+    "bin_data[297]", "bin_data[298]", "bin_data[299]", "bin_data[300]", "bin_data[301]", "bin_data[302]", "bin_data[303]",
+]
 reason = "record bits 303:270 are reserved and ignored by the block"
 
 [[allow]]
@@ -195,3 +200,16 @@ max = 60
 name = "eco1_without_hold_stage"
 build = "make eco-src && sed -i 's/[.]B2 (hold_n),/.B2 (stage2_n),/' build/eco1/src/rtl/common/reset_sync.sv"
 fails = "bench"
+
+# The bench's one-cell, two-cell and tile-missing runs: one record, or one cell in the tile, a cycle
+[[goal]]
+figure = "bench_one_cell_records_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_two_cell_tile_cells_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_tile_missing_records_per_cycle"
+min = 1.0
