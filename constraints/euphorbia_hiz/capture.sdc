@@ -77,7 +77,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # keep their timed bound.
 set_false_path -setup -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == SI"]
 set_false_path -setup -from [get_clocks axi_clk] -to [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "lib_pin_name == SI"]
-set_false_path -setup -from [get_clocks clk] -through [get_pins {u_tile_*/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
 # The tester reads scan_out only in shift, at the shift clock.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 

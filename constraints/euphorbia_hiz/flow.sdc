@@ -91,7 +91,7 @@ foreach clock {clk axi_clk} {
         set_false_path -setup -from [get_clocks $clock] -to $scan_data
     }
 }
-set_false_path -setup -from [get_clocks clk] -through [get_pins {u_tile_*/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Clock root muxes
