@@ -204,10 +204,10 @@ Accuracy of the tile's abstract
 -------------------------------
 
 The top's timing with the tile's Liberty abstract was compared with flat timing over both levels, all eight copies
-annotated, in every mode at SS and FF (``make abstract-accuracy``, runs/011). For the worst path into the tiles and
-out of them, setup and hold, both views find the same path, and the abstract reads between 0.4 ps less and 0.7 ps
-more slack than flat timing. The closest boundary path has +38.1 ps of setup (out of a tile, at SS), so the
-abstract's error is small against the margin. The comparison covers the worst path of each kind, not every path
+annotated, in every mode at SS and FF (``make abstract-accuracy``, runs/015). For the worst path into the tiles and
+out of them, setup and hold, the abstract reads between 0.7 ps less and 0.3 ps more slack than flat timing, and the
+comparison fails beyond 2 ps. The closest boundary path has +38.8 ps of setup flat and +38.1 ps by the abstract (out
+of a tile, at SS), so the abstract's error is small against the margin. The comparison covers the worst path of each kind, not every path
 across the edge. Inside a tile, flat timing reads +8.1 ps of hold at FF, as the tile alone does (+8.0 ps at
 sign-off).
 

@@ -39,4 +39,7 @@ run    level           stage         WNS (ps)   TNS (ps)   hold (ps)   overflow 
 014    euphorbia_hiz   ECO routed    +21.6      0          +8.9        --        0          --           014-eco1.rst
 014    hiz_tile        sign-off      +10.2      0          +8.0        1         0          6,727        014-eco1.rst
 014    euphorbia_hiz   ECO sign-off  +25.0      0          +8.1        --        0          3,968        014-eco1.rst
+015    both            flat timing   +4.5       0          +8.1        --        --         --           015-own-checks.rst
+015    hiz_tile        sign-off      +10.2      0          +8.0        1         0          6,727        015-own-checks.rst
+015    euphorbia_hiz   ECO sign-off  +25.0      0          +8.1        --        0          3,968        015-own-checks.rst
 =====  ==============  ============  =========  =========  ==========  ========  =========  ===========  ===========================

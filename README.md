@@ -58,22 +58,24 @@ still rebuilds release 1.0.
 The figures come from the runs named in the last column, whose records in runs/ give the commit each was made on,
 and the release column says which release's layout they belong to. runs/012 is the release run of 1.0 (commit
 b50b73b), whose layouts equal those built at commit b371e67 for runs/010. runs/014 is release 1.1's (commit 26a3d46): the tile's
-whole run again on the same tile layout, and the whole run and own checks of the ECO top. Where the two releases differ at
-the top, both figures are given.
+whole run again on the same tile layout, and the whole run and own checks of the ECO top. runs/015 (commit 19f1050)
+repeats the tile's and the ECO top's whole runs with the narrowed sign-off configurations, and the own checks that now
+judge their figures, on layouts rebuilt from committed files. Where the two releases differ at the top, both figures
+are given.
 
 | target | limit | measured | release | run |
 |---|---|---|---|---|
 | sample tests per cycle (virus) | at least 511.86 | 512 | 1.0, 1.1 | bench `virus`, runs/012, runs/014 |
 | dispatch per cycle, one bin | at least 1.0 | 1.0 | 1.0, 1.1 | bench `virus`, runs/012, runs/014 |
 | dispatch per cycle, consecutive full bins | at least 1.0 | 1.0 | 1.0, 1.1 | bench `multibin`, runs/012, runs/014 |
-| records per cycle, one-cell primitives, consecutive full bins | 1.0 | 1.0 | 1.0, 1.1 | bench `cells`, runs/012, runs/014 |
+| records per cycle, one-cell primitives, consecutive full bins | 1.0 | 1.0 | 1.0, 1.1 | bench `cells` (`goals`), runs/012, runs/014, runs/015 |
 | tile cells at synthesis | about 38,000 | 37,500 | 1.0, 1.1 | runs/001, runs/012 |
 | top's own cells at synthesis | planned 15,847 (corrected, see Status) | 15,847; 15,858 | 1.0; 1.1 | runs/012; runs/014 |
 | logic cells of both levels | about 318,000 | 312,893; 312,892 | 1.0; 1.1 | runs/012; runs/014 (`levels`) |
-| placed WNS at SS, func and capture | at least -36 ps | tile +19.5 ps, top +11.9 ps | before 1.0 | runs/003 |
+| placed WNS at SS, func and capture | at least -36 ps (5% of the period) | tile +16.8 ps, top +33.2 ps | 1.0, 1.1 | runs/015 (`scripts/flow_gate.py --stage place`) |
 | tile setup and hold, every mode and corner | met | +10.2 ps, +8.0 ps | 1.0, 1.1 | runs/012, runs/014 |
 | top setup and hold, every mode and corner | met | +23.8 ps, +8.3 ps; +25.0 ps, +8.1 ps | 1.0; 1.1 | runs/012; runs/014 |
-| both levels flat, every mode, SS and FF | met | setup +5.2 ps (a top port path; +5.7 ps inside a tile), hold +8.1 ps; 1.1 setup +4.5 ps at the same port path, hold +8.1 ps | 1.0; 1.1 | runs/012, runs/014 (`scripts/flat_timing.tcl`) |
+| both levels flat, every mode, SS and FF | met | setup +5.2 ps (a top port path; +5.7 ps inside a tile), hold +8.1 ps; 1.1 setup +4.5 ps at the same port path, hold +8.1 ps | 1.0; 1.1 | runs/015 (`make flat-timing`, `make eco-checks`, judged by `scripts/check_flat_timing.py`) |
 | tile insertion delay, skew | 380 ps, 60 ps | 222 ps mean, 21.7 ps | 1.0, 1.1 | runs/012 (release sign-off) |
 | top insertion delay, skew across levels | 646 ps, 120 ps | 538.1 ps, 68.7 ps | 1.0, 1.1 | runs/012, runs/014 (`scripts/clock_report.tcl`) |
 | SLVT share | at most 25% | tile 20.1%, top 6.9% | 1.0, 1.1 | runs/012, runs/014 (`scripts/slvt_share.py`) |
@@ -100,8 +102,8 @@ with twelve runs that meets both throughput goals, coverage and mutants at both 
 placed, stitched, routed and streamed out from committed files at the specified outline, the whole sign-off runs of
 the tile and the top (`SIGNOFF PASS`, die-area goals included), the three-step equivalence of the routed netlists with
 the RTL, the scan shift, capture and reset simulations, flat timing across both levels with every tile copy
-annotated, clock insertion and skew, SLVT share, IR drop at both levels and the routed utilization check; the
-hand-off views (`make handoff`), the tile abstract's accuracy and the integration notes; the IR maps of the first and
+annotated and judged against zero in every mode at SS and FF, clock insertion and skew, SLVT share, IR drop at both
+levels and the routed utilization check; the hand-off views (`make handoff`), the tile abstract's accuracy and the integration notes; the IR maps of the first and
 the final grids at 1.25 times virus power with their hot spots; release 1.0 (commit b50b73b); release 1.1 (commit
 26a3d46), the ECO below, signed off with its own configuration beside release 1.0's tile.
 
@@ -144,8 +146,15 @@ Open and weak points:
   its release run and four further seeds, 801 windows, 27 of the 28 that the ECO touches (runs/014-drc-windows-eco1.txt);
   the one left, column 8 row 17, holds no added cell, only part of the wiring boxes of rerouted nets, and no draw of
   either release drew it.
-- The tile's abstract was compared with flat timing at the worst path of each kind across its edges only (within
-  0.7 ps, runs/011).
+- The tile's abstract is compared with flat timing at the worst path of each kind across its edges only (within
+  0.7 ps against a tolerance of 2 ps, runs/015).
+- The top's setup exemption through the tiles' scan inputs (`set_false_path -setup -through u_tile_*/scan_in[*]`)
+  names no launching clock, where its comment exempts paths within one clock only. Every tile scan input is driven
+  from clk in this layout, so it exempts nothing more today. Narrowed to `-from [get_clocks clk]`, it left the
+  layout unchanged, but sign-off's `exceptions` check counted it as covering no path and failed, so the released
+  form stands (runs/015).
+- Neither top configuration as now committed has had one whole passing run: the ECO top's run of runs/015 failed
+  only on the exemption since restored, and release 1.0's top was run for its logic group, bench and goals alone.
 - The first grids' IR maps are drawn on the present outline and flow, not the earlier outline where those grids were
   first built.
 - Both levels together hold 312,893 logic cells against about 318,000.
@@ -158,11 +167,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-flow at full size through detailed routing at both levels with its results held to `signoff/pending`
-(`scripts/flow_gate.py`), the floorplan checks (placed and routed), the bump check, `signoff run --early` on each
-placed level and the equivalence check of the routed netlists against the RTL, and for release 1.1 `signoff run
---only lock,design,bench` of the ECO's configuration on the patched sources. `make signoff` rebuilds every level to
+It runs the reference model's tests and the own checks' tests on written inputs, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the flow at full size through detailed routing at both levels
+with its results held to `signoff/pending` (`scripts/flow_gate.py`, placed slack within 5% of the period as well),
+the floorplan checks (placed and routed), the bump check, `signoff run --early` on each placed level and the
+equivalence check of the routed netlists against the RTL, and for release 1.1 `signoff run --only lock,design,bench`
+of the ECO's configuration on the patched sources. `make signoff` rebuilds every level to
 GDS and runs the whole sign-off and the own checks, then builds the ECO of release 1.1 on the routed top and runs its
 whole sign-off and own checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
@@ -183,8 +193,10 @@ that to the routed netlist), `make LEVEL=... clock-report` and `flat-timing`, `s
 handoff`, `scripts/ir_hotspots.py` (`make ir-maps`) and `scripts/drc_windows.py` (`make drc-draws`). Each was seen to
 fail on a bad input, several through a target of their own: `check-floorplan-bad`, `scan-shift-broken`,
 `capture-sim-open-gate`, `equiv-broken` (with `BREAK_STEP=rtl`, `clones` or `layout`), `flat-timing-bad`,
-`ir-hotspots-bad`, `drc-windows-bad`, `eco-cones-bad` and `eco-equiv-broken`; the
+`flat-timing-tight`, `ir-hotspots-bad`, `drc-windows-bad`, `eco-cones-bad` and `eco-equiv-broken`; the
 routed floorplan check failed on the earlier 64.5% tile and the bump check on the earlier die's table (runs/010).
+`tests/test_checks.py`, part of `make ci`, runs the flat timing verdict, the flow gate at both stages, the abstract
+comparison and the scan benches' count on written inputs in tests/cases/, each of which but one must fail.
 
 `make handoff` builds the hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty at SS, TT and FF,
 netlists with and without supply pins, SPEF, an SDC for each mode with its budget references named, the virus
@@ -207,6 +219,15 @@ of them runs each step. Make `build/` a link to a folder outside the checkout be
 |---|---|---|---|
 | 1.0 | b50b73b | runs/012: `make signoff THREADS=8 CI_JOBS=4 SIGNOFF_FLAGS=--release` from a clean clone | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz: 30 passed`, own checks passed |
 | 1.1 | 26a3d46 | runs/014: the tile's and the ECO configuration's whole runs with `--release` on databases rebuilt from committed files at 26a3d46, and `make eco-checks` on the same ECO database | `SIGNOFF PASS hiz_tile: 28 passed`, `SIGNOFF PASS euphorbia_hiz_eco1: 32 passed`, own checks passed |
+
+The sign-off configurations of both releases were narrowed afterwards (runs/015): the reserved record bits are allowed
+unread one by one, and the bench's one-cell, two-cell and tile-missing rates have goals of 1.0. With them, at commit
+19f1050 on layouts rebuilt from committed files, the tile's whole run with `--release` ended `SIGNOFF PASS hiz_tile:
+28 passed`. The ECO top's whole run with `--release` passed 30 checks, structure, goals and IR among them, and
+failed `exceptions` and `record` on one setup exemption that commit 38e3f73 had narrowed; commit f5fe117 restores the
+constraints of release 1.1 as they were signed off, on which sign-off's `exceptions` check was not run again in the
+time available. Release 1.0's top configuration passed its logic
+group, bench and goals in runs of those checks alone; its whole run was not repeated.
 
 Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
 (integration notes, Hand-off files). Commits after it and before release 1.1 change records, documents, the ECO's own files (below), and the scripts and make
