@@ -226,8 +226,8 @@ unread one by one, and the bench's one-cell, two-cell and tile-missing rates hav
 28 passed`. The ECO top's whole run with `--release` passed 30 checks, structure, goals and IR among them, and
 failed `exceptions` and `record` on one setup exemption that commit 38e3f73 had narrowed; commit f5fe117 restores the
 constraints of release 1.1 as they were signed off, on which sign-off's `exceptions` check was not run again in the
-time available. Release 1.0's top configuration passed its logic
-group, bench and goals in runs of those checks alone; its whole run was not repeated.
+time available. Release 1.0's top configuration passed its logic group, bench and goals in runs of those checks
+alone; its whole run was not repeated.
 
 Release 1.0 is commit b50b73b, with the annotated tag `release-1.0`, and hands off what `make handoff` builds from that commit
 (integration notes, Hand-off files). Commits after it and before release 1.1 change records, documents, the ECO's own files (below), and the scripts and make
